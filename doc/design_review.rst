@@ -1,0 +1,144 @@
+==========================
+kenyaite-noc design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part
+in writing it and who worked only from the specification and the plan. They
+worked concrete cases through it step by step, recomputed its budgets, and
+reported only faults that they could show with a failing case. The plan was
+fixed for every finding, and no requirement was eased. Later changes to the
+architecture get the same review. Findings R1 to R9 come from the review of
+the first plan, and S1 and S2 from the review of the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The cross-link credit loop was six cycles long (output register, link
+       register, buffer, credit register, link register, counter). With three
+       entries and first-in, first-out response inputs, a cycle model of the
+       response network gave 0.34 beats per port per cycle, and 0.38 with a
+       five-cycle loop, below the required 0.4.
+     - serious
+     - The loop is four cycles. The receiver drives its credit from the
+       dequeue with no register, and the sender's grant uses it in the cycle
+       it leaves the link register. Response inputs offer their oldest entry
+       whose output has a credit, and the link registers sit midway along
+       each link.
+     - Reference model figure at three entries before the switch RTL is
+       fixed. Bench run ``+test=workload``, with
+       ``read_beats_per_port_cycle`` at least 0.4.
+   * - R2
+     - A port has 63 reads outstanding and keeps streaming. The ingress pin
+       register must pass the next read on at the following edge even
+       though no tag is free, so the read is dropped or takes a live tag and
+       overwrites its sector.
+     - serious
+     - A read takes its tag as it leaves the stage-1 buffer. A read that
+       finds no free tag waits at the head and holds back the port's credits.
+     - ``+test=tags``, with all 64 tags of one port in use against a slow
+       channel, and ``+test=slots`` for the landing slots.
+   * - R3
+     - The top and the partitions left reset a few cycles apart. A credit
+       returned by a unit that left reset first reached a counter still in
+       reset and was lost, and L2 or HBM credits could arrive during the
+       reset synchroniser's delay. A link then ran short of credits or hung.
+     - serious
+     - Equal-depth reset pipelines to the top logic and to every partition
+       give one release edge. Every receiver, requester and channel returns
+       its first credit in cycle 16 after ``rst_n`` rises at the pin.
+     - ``+test=net_reset``, whose link monitors check that outstanding flits
+       never exceed the buffer depth and that every link gets all its
+       credits back.
+   * - R4
+     - The late change's 864 ``l2_`` wires did not fit on M6 over
+       ``u_quad2`` and ``u_quad3``. The band reserved for them had 625
+       tracks, and M6 above the pins of port 11 was 98% used once the cross
+       links were counted.
+     - serious
+     - The north margin is 30 um, so that the bundle takes under 70% of its
+       M2, M4 and M6 tracks. The bundle and its repeaters run there, and the
+       cross links use the full partition height.
+     - Trial global route of the top with ports 8 to 11 on the east edge, on
+       a copy of the first routed top, with no overflow (planned). The
+       late-change run itself follows.
+   * - R5
+     - A hash-mask write held through ``rst_n`` landed in the partitions that
+       left reset first and was cleared in the others. Two ports then hashed
+       one address to different channels, and one of them read stale memory.
+     - serious
+     - Equal-depth reset as for R3, and the register port accepts no access
+       until cycle 16 after the release.
+     - ``+test=net_reset``, with a mask write in the first cycle after the
+       reset ends and then traffic from all 16 ports checking the channel of
+       each address.
+   * - R6
+     - Counters and credit counters behind a clock gate whose enable was 0
+       during reset never loaded their synchronous reset, and read power-up
+       values.
+     - moderate
+     - The domain's reset is ORed into every ``clock_gate`` enable.
+     - The four-state simulation, in which no control output is unknown
+       after reset, and ``+test=net_reset``, which reads every counter right
+       after the reset.
+   * - R7
+     - After a network reset in mid-traffic, a channel answered a read that
+       it had accepted before the reset. The landing slot now belonged to a
+       new read, which got the stale data.
+     - moderate
+     - A channel drops every request accepted before the reset, as the
+       interface requires. The bench's channel model does so and checks it.
+     - ``+test=net_reset``, checking that no data from before the reset
+       reaches a port.
+   * - R8
+     - A 6 um channel between the macros of a reorder pair must carry about
+       274 nets on M3 and M5 only, because the macros block M1 to M4. That is
+       over 90% of its tracks.
+     - moderate
+     - The channel is at least 10 um wide, which brings the use to 56%.
+     - Placement and global-route congestion map around the macros, kept
+       with the run record (planned).
+   * - R9
+     - A register write was in flight when ``rst_n`` asserted, and
+       ``reg_req`` was still 1 after the release. The plan did not say
+       whether the write is applied again over the defaults or dropped, and
+       dropping it would hang the port.
+     - moderate
+     - The access completes after the release, applied over the defaults,
+       and is then acknowledged.
+     - ``+test=reset_in_write``, with ``rst_n`` asserted during a register
+       write and a read back afterwards.
+   * - S1
+     - Software programs non-default masks and writes data. A network reset
+       returns the masks to their defaults while the HBM keeps its contents,
+       and traffic restarts at once under the default masks, so reads go to
+       the wrong channels.
+     - serious
+     - CTRL.enable, cleared by ``rst_n``, holds back the ``l2_req`` credits
+       until software has reprogrammed the masks and set it. Mask writes are
+       accepted only while enable is 0, so a write left pending by the reset
+       lands before any traffic.
+     - ``+test=reset_masks``.
+   * - S2
+     - The split of the IR-drop limit left two drops out. The top's analysis
+       carried no partition current, and the partition's analysis fed its M5
+       pins along their whole length, which hid the drop along M5 between
+       the top's via stacks.
+     - moderate
+     - The top's analysis loads each partition's pins with the partition's
+       signed-off current, and the partition's analysis places its supply
+       sources only at the via-stack positions on its M5 straps.
+     - Static IR-drop runs of both levels (planned).
+
+The reviewers also recomputed, and found sound, the flit and bus widths, the
+pin counts per edge, the macro organisation and capacity, the latencies of 7
+and 11 cycles, the 21 scan chains, the partition area at 56%, the link
+registers' share of a channel, the clock budget, the split of the IR-drop
+limit, the absence of deadlock with reserved tags and landing slots, and the
+late change's instance counts.

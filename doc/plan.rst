@@ -1,0 +1,643 @@
+==========================
+kenyaite-noc design plan
+==========================
+
+kenyaite-noc connects sixteen L2 slices of a GPU to sixteen HBM3
+pseudo-channels. Requests cross a two-stage butterfly of radix-4 switches,
+and read responses come back through a mirrored two-stage butterfly. The
+network clock is the HBM3 pin rate of 4.8 Gb/s divided by four, 1.2 GHz
+(833 ps), so one 128-bit response port carries the 19.2 GB/s of one
+pseudo-channel. A six-stack GPU carries twelve instances, each serving 16 of a
+stack's 32 pseudo-channels.
+
+We build the block on ASAP7 as one hardened partition, ``noc_quad``, placed
+four times in a row (``u_quad0`` to ``u_quad3``, west to east), and a top
+level, ``kenyaite_noc``, that holds the channel adapters, one register on
+every link between partitions, and the register port. The GPU carries 48
+copies of the partition, which is why its area gets the most attention in
+this plan.
+
+The ports, the register map and the rules that a requester, a channel and
+software must follow are specified in the *kenyaite-noc interface* document.
+This plan covers the inside of the block.
+
+
+Function
+========
+
+A requester port belongs to an L2 slice and a channel port to an HBM3
+pseudo-channel. Port ``p`` and channel ``c`` live in partition ``p >> 2`` and
+``c >> 2``, and the adapter of channel ``c`` sits at the top directly under
+that partition. Each partition holds one switch of each stage for requests
+and one of each stage for responses, so a request crosses at most one link
+between partitions on its way to the channel, and a response at most one on
+its way back.
+
+The ingress picks the channel from the sector address (``addr[39:5]``) with
+four 35-bit XOR masks::
+
+    channel[j] = ^(sector & mask[j])      j = 0 .. 3
+
+The defaults spread consecutive sectors over all sixteen channels.
+
+=======  =================  ==============================================
+Mask     Default            Sector bits that feed the channel bit
+=======  =================  ==============================================
+mask0    ``35'h111111111``  0, 4, 8, ... 32
+mask1    ``35'h222222222``  1, 5, 9, ... 33
+mask2    ``35'h444444444``  2, 6, 10, ... 34
+mask3    ``35'h088888888``  3, 7, 11, ... 31
+=======  =================  ==============================================
+
+``channel[3:2]`` names the destination partition and ``channel[1:0]`` the
+channel within it. The butterfly uses relative slots so that one partition
+netlist serves all four places. Partition ``p`` sends to partition
+``(p+k) mod 4`` on output slot ``k`` and receives from partition
+``(p+k) mod 4`` on input slot ``k``. Slot 0 stays inside the partition. The
+request stage 1 routes on ``(channel[3:2] - part_id) mod 4`` and the request
+stage 2 on ``channel[1:0]``. The response stages do the same with
+``port[3:2]`` and ``port[1:0]``.
+
+For example, port 5 reads sector ``0x13`` (address ``0x260``). Under the
+default masks the channel is ``0x3 ^ 0x1 = 2``, which lives in partition 0.
+Partition 1 sends the read on output slot 3 (west), and partition 0 receives
+it on input slot 1. The response goes from partition 0 on slot 1 (east) and
+arrives in partition 1 on input slot 3, where the stage 2 sends it to local
+port 1.
+
+===========================  ======  ===============  =========================================
+Unit                         Level   Count            Function
+===========================  ======  ===============  =========================================
+``noc_ingress``              quad    4 per quad       Input register at the pin, hash, header
+                                                      stamping and read tags
+``noc_switch``               quad    4 per quad       Request stages 1 and 2, response stages
+                                                      1 and 2
+``noc_rob``                  quad    4 per quad       Reorder buffer and response output
+                                                      register at the pin
+``noc_quad_regs``            quad    1 per quad       Copy of CTRL.enable and the hash masks,
+                                                      counters of its own four ports
+``noc_channel_adapter``      top     16               Landing slots, request and response
+                                                      registers at the channel pins
+``noc_link_stage``           top     12               One register on every flit, valid and
+                                                      credit of a link between partitions
+``noc_regs``                 top     1                Register port on ``reg_clk``, drives the
+                                                      configuration bus
+===========================  ======  ===============  =========================================
+
+Every switch has four inputs and four outputs. Each input has a flit buffer
+of ``FLIT_BUFFER_DEPTH`` entries (3 planned, 2 to 4 allowed), and each output
+has a round-robin arbiter, a credit counter and an output register. The grant,
+the credit decrement and the crossbar steer into the output register all
+happen in one cycle, so an output can take a flit every cycle. A flit written
+into an input buffer leaves one cycle later at the earliest.
+
+Request inputs are first in, first out, and a request switch holds an output
+from a write header until its fourth data beat has passed. A response input
+offers its oldest entry whose output has a credit, since the reorder buffer
+restores the order anyway. The response stage 2 keeps no credits towards the
+reorder buffer because every tag owns its sector there.
+
+A read takes the next of 64 tags of its port, in order, and may leave the
+stage-1 input buffer only while fewer than 64 reads of the port are
+outstanding. A read that finds no free tag waits at the head of the buffer,
+and the port's credits are held back behind it. The reorder buffer writes each
+response beat at ``{tag, beat}`` and drains the oldest tag in order, freeing
+the tag as it goes.
+
+The channel adapter reserves one of 32 landing slots when it issues a read,
+and the slot number travels to the channel in the request header. The
+channel answers with the slot number, the adapter lands the beat in that slot
+and sends it on into the response network with the port and tag it kept for
+the slot. A read that finds no free slot waits at the head of the adapter's
+input buffer. The adapter can always land what the channel returns, so it
+returns each ``hbm_rsp`` credit as soon as the beat is landed.
+
+Within one requester port, requests leave in order and read responses
+return in request order. A request to one sector always takes the same path,
+and every buffer on that path is first in, first out, so a read after a
+write from the same port to the same sector sees the write. Order between
+ports is free.
+
+
+Flit formats
+============
+
+A request flit is 72 bits. A read is one header flit. A write is a header
+followed by exactly four data beats on the same link, not necessarily in
+consecutive cycles, and is posted, so it gets no response.
+
+===========  ========  ====================================================
+Bits         Field     Meaning
+===========  ========  ====================================================
+[71]         write     1 for a write header, 0 for a read
+[70:36]      sector    ``addr[39:5]``, the 32-byte sector address
+[35:32]      channel   hash result, stamped by the ingress
+[31:28]      port      source port, stamped by the ingress
+[27:22]      tag       read tag, stamped by the ingress (0 for writes)
+[21:17]      slot      landing slot, stamped by the adapter at ``hbm_req``
+                       for reads (0 for writes, and 0 inside the network)
+[16:0]       reserved  carried unchanged to the channel
+===========  ========  ====================================================
+
+A requester drives 0 in the channel, port, tag and slot fields, and the block
+ignores what it drives there.
+
+===========  ============  ================================================
+Bits         Field         Meaning
+===========  ============  ================================================
+[71:64]      byte enables  bit ``i`` enables byte ``i`` of the data
+[63:0]       data          beat ``b`` (0 to 3) carries sector bytes ``8b``
+                           to ``8b+7``
+===========  ============  ================================================
+
+A response flit is 140 bits, and a 32-byte read returns exactly two of them.
+
+===========  ======  ======================================================
+Bits         Field   Meaning
+===========  ======  ======================================================
+[127:0]      data    beat 0 carries sector bytes 0 to 15, beat 1 bytes 16
+                     to 31
+[128]        beat    0 or 1
+[134:129]    tag     the port's read tag. At ``hbm_rsp`` the channel drives
+                     the 5-bit slot in [133:129] and 0 in [134]
+[138:135]    port    destination port. The channel drives 0 at ``hbm_rsp``
+[139]        error   the channel's error flag for this beat
+===========  ======  ======================================================
+
+
+Link protocol
+=============
+
+Every link, inside the block and at its ports, carries ``valid`` and a flit
+one way and a one-bit ``credit`` the other way. One credit stands for one
+buffer entry. The sender starts with no credits after reset and sends only
+while it holds one. The receiver returns one credit for each entry it frees,
+at most one a cycle, and at the start it returns one credit for each of its
+entries, also one a cycle.
+
+No credit leaves any unit before cycle 16 after ``rst_n`` rises at the pin,
+and the requesters and channels follow the same rule. Because every unit
+leaves reset on the same edge well before that (see `Clocks and resets`_), no
+credit ever reaches a counter that is still in reset. The ``l2_req`` credits
+wait in addition for CTRL.enable (see `Network reset and hash masks`_). The
+exact cycle numbering and the credit counts at the ports are given in the
+interface specification.
+
+
+Pipeline
+========
+
+The request path takes 7 cycles without contention, against a limit of 8. A
+flit that the block samples at ``l2_req`` on edge ``e`` is sampled by the
+channel at ``hbm_req`` on edge ``e+7``.
+
+=====  =====  ============================================================
+Cycle  Level  Register
+=====  =====  ============================================================
+1      quad   ingress input register at the pin
+2      quad   hash and tag, written into the stage-1 input buffer
+3      quad   stage-1 arbitration, credit and crossbar, output register
+4      top    link register (cross links only, so a local request takes 6)
+5      quad   stage-2 input buffer
+6      quad   stage-2 output register
+7      top    adapter slot reservation and channel credit, output
+              register at the ``hbm_req`` pin (its input buffer is passed
+              through when empty)
+=====  =====  ============================================================
+
+The response path takes 11 cycles for the oldest outstanding read of a port,
+against a limit of 13, counted from the block sampling ``hbm_rsp`` to the
+requester sampling ``l2_rsp``.
+
+=====  =====  ============================================================
+Cycle  Level  Register
+=====  =====  ============================================================
+1      top    adapter input register at the pin
+2      top    landing macro write
+3      top    landing macro read, output straight to the partition
+4      quad   response stage-1 input buffer
+5      quad   stage-1 output register
+6      top    link register (cross links only)
+7      quad   stage-2 input buffer
+8      quad   stage-2 output register
+9      quad   reorder macro write
+10     quad   reorder macro read
+11     quad   output register at the ``l2_rsp`` pin
+=====  =====  ============================================================
+
+Nothing bypasses a macro, and a macro word is never read in the cycle it is
+written.
+
+Credit loop and throughput
+--------------------------
+
+A cross link's credit loop is four cycles long. The sender's output
+register, the link register and the receiver's stage-2 buffer carry the flit.
+The receiver drives ``credit`` from its dequeue with no register in the
+partition, the link register carries it back, and the sender's grant uses the
+credit in the same cycle it leaves the link register. The local slot 0 path
+has a single credit register between the stage-2 input and the stage-1
+output instead.
+
+With three entries, a cross link therefore carries at most 0.75 flits a
+cycle. Under uniform random 32-byte reads at the required 0.4 beats per port
+per cycle, each partition's four ports take 1.6 beats a cycle, a quarter of
+them from each partition, so every response cross link carries 0.4 beats a
+cycle on average. Bursts and contention at the stage-2 outputs raise the load
+locally. The short loop and the oldest-eligible response inputs are both
+needed to keep the margin, and the buffer depth is confirmed with the
+reference model before the switch RTL is fixed.
+
+The reference model gives the workload figure for each buffer depth:
+
+
+Memories
+========
+
+=====================  ==========  ============  ===========  ====================  =====
+Macro                  Count       Size (um)     Words        Use                   Power
+                                                                                    (mW)
+=====================  ==========  ============  ===========  ====================  =====
+fakeregfile_128x64     32          8.36 x 33.6   128 x 64     reorder buffers, two  4.0
+                       (8 a quad)                              per port
+fakeregfile_64x64      32 (top)    8.36 x 28.0   64 x 64      landing buffers, two  2.5
+                                                               per channel
+=====================  ==========  ============  ===========  ====================  =====
+
+The two macros of a port sit side by side and hold data bits [63:0] and
+[127:64] of 64 sectors of two beats, addressed by ``{tag, beat}``. The two
+macros of a channel hold 32 sectors the same way, addressed by
+``{slot, beat}``. The write mask is tied high. The macros are reached only
+through the wrappers ``sram_128x64`` and ``sram_64x64``, where read data
+appears after the edge that samples the read enable and holds until the next
+read.
+
+Both macros have all their pins on the west edge on M4 and block M1 to M4
+over their whole area. They come with a single typical Liberty view, so
+sign-off derates them by 10%, and every timing and power figure that rests
+on them is an estimate. They have no GDS and no usable simulation model, so
+the project writes its own behavioural models. The power figures in the
+table are the specification's assumptions.
+
+
+Clocks and resets
+=================
+
+=============  ======  ==================================================
+Clock          Period  Use
+=============  ======  ==================================================
+``clk``        833 ps  every unit, including the network side of
+                       ``noc_regs``
+``reg_clk``    10 ns   the register port side of ``noc_regs`` only
+=============  ======  ==================================================
+
+The two clocks are asynchronous. The register request crosses into ``clk``
+through a two-flop ``sync_cell``, and the internal acknowledge crosses back
+the same way. Address, write data and read data need no synchroniser
+because the four-phase handshake holds them stable while they are sampled.
+In scan shift both clocks run at 10 ns.
+
+Every register uses a synchronous reset, because the ASAP7 scan flops have
+no asynchronous reset. The only exceptions are the two flops inside each
+``reset_sync``, which assert asynchronously and release synchronously, and
+which pass the pin straight through when ``test_mode`` is 1. The domain's
+reset is ORed into every ``clock_gate`` enable, so a gated register still
+loads its reset value.
+
+The network reset goes from the ``rst_n`` pin through one ``reset_sync`` in
+the top, then through one top flop for each consumer (the four partitions and
+the top logic), then through one more flop (inside each partition, and a
+second top flop for the top logic). The depth is four everywhere, so every
+unit of the network leaves reset on the same edge. Counting edge 0 as the
+first rising edge of ``clk`` at which the pin reads 1, the logic makes its
+first load out of reset at edge 4. Each partition and the top count cycles
+from that release into ``link_ready``, which lets the first credits out in
+cycle 16.
+
+A network reset alone drops every flit, tag and landing slot in flight,
+returns the hash masks to their defaults, clears CTRL.enable and the
+counters. The requesters and channels reset their own link state with it,
+and a channel drops every request it accepted before the reset, so that no
+stale slot number ever comes back. The register port accepts no access until
+cycle 16 after the release. An access that was in flight when ``rst_n``
+asserted completes after that, applied over the defaults, and is then
+acknowledged.
+
+A register-port reset alone abandons the handshake in flight, and
+``reg_ack`` stays 0 while it lasts. The network keeps running and keeps its
+masks and CTRL.enable.
+
+Network reset and hash masks
+----------------------------
+
+The masks decide which channel holds each sector. A network reset returns
+them to their defaults, but the HBM contents stay where the programmed masks
+put them, so traffic must never restart under the default masks. CTRL.enable
+guards against this:
+
+* ``rst_n`` clears CTRL.enable.
+* The ``l2_req`` credits, including the initial ones, are returned only
+  while enable is 1, which software sets after it has reprogrammed the masks.
+* Mask writes are accepted only while enable is 0, and are acknowledged and
+  ignored otherwise.
+* A mask write left pending by the reset completes after cycle 16, while
+  enable is still 0, so it never lands in live traffic.
+
+The software sequence is given in the interface specification.
+
+
+Scan and clock gating
+=====================
+
+The design has full scan. The flops are swapped to SDFH scan flops, and the
+chains are stitched in order of location. Each partition has four
+chains, and the top adds four ``clk`` chains and one ``reg_clk`` chain, 21
+chains in all at the top pins (``scan_in[4q+3:4q]`` for ``u_quadq``,
+``[19:16]`` for the top's ``clk`` chains and ``[20]`` for the ``reg_clk``
+chain). The ``sync_cell`` and ``reset_sync`` flops stay out of the chains.
+
+Clock gates (``clock_gate``, one ICGx1 each) sit on the buffer entry enables
+and on the counters. Their test enable is ``scan_en``, so every gated flop
+shifts.
+
+
+Implementation targets
+======================
+
+=========================  ================================================
+Item                       Target
+=========================  ================================================
+Setup corner               SS, 0.63 V, 100 C
+Hold corners               SS and FF
+Clock uncertainty          25 ps setup, 8 ps hold
+Modes                      ``func``, and ``shift`` with both clocks at 10 ns
+Partition                  near square, 56% utilization, routing M1 to M5
+Top                        routing M1 to M7, M8 and M9 for power
+SLVT cells                 at most 28% at each level
+=========================  ================================================
+
+The port budgets of the top are listed with the ports in the interface
+specification, and the budgets at the partition boundary are derived below.
+
+
+Floorplan
+=========
+
+Partition
+---------
+
+The data flow runs from north to south for requests and back for
+responses. The ``l2_`` pins are on the north edge in port order, and the
+``ch_`` pins on the south edge in channel order, together with the
+configuration bus, clock, reset, scan and ``part_id``. The cross links use
+the east edge (output slot 1, input slot 1, output slot 2) and the west edge
+(output slot 3, input slot 3, input slot 2), and their pins stay in the
+southern two thirds of those edges, close to the switches.
+
+The eight reorder macros sit in a row just below the north pin band, in four
+mirrored pairs, one pair under each port. The two macros of a pair face each
+other with their pin edges across a logic channel of at least 10 um, which
+holds the reorder logic. The request wires from the north pins cross the
+macros on M5. The ingress and the response stage 2 of each port sit close to
+its macro pair and the north edge registers, the four switches in the middle,
+and the request stage 2 and response stage 1 in the south beside the channel
+pins. The ``l2_`` registers sit at the pins with no logic in between.
+
+Top
+---
+
+The top is about 530 x 195 um. A 45 um strip along the south edge holds the
+16 channel adapters in channel order, each under its partition, with their
+landing macros in a row facing the adapter logic, the ``hbm_`` registers
+along the south edge, and ``noc_regs`` at the west end. The partitions sit
+above the strip in a row, with 10 um channels between them, 10 um margins at
+the west and east ends, and a 30 um margin along the north edge. Each top
+``l2_`` pin is directly above its partition pin. The north margin holds the
+``l2_`` port buffers and is also the route of the late change.
+
+The link registers sit in the channels between partitions, each near the
+middle of its link. Each channel holds four links, its two neighbour links
+and two long ones:
+
+=================  ==========================================================
+Channel            Link registers (``u_link_P_K``, from quad ``P`` slot ``K``)
+=================  ==========================================================
+quad 0 to quad 1   ``u_link_0_1``, ``u_link_1_3``, ``u_link_0_2``,
+                   ``u_link_2_2``
+quad 1 to quad 2   ``u_link_1_1``, ``u_link_2_3``, ``u_link_0_3``,
+                   ``u_link_3_1``
+quad 2 to quad 3   ``u_link_2_1``, ``u_link_3_3``, ``u_link_1_2``,
+                   ``u_link_3_2``
+=================  ==========================================================
+
+The cross links run over the partitions on M6 and M7 and may use their full
+height.
+
+Late change
+-----------
+
+A revision of the SoC floorplan moves the ``l2_`` pins of ports 8 to 11,
+which belong to ``u_quad2``, from the north edge to the east edge, in the
+same order, and raises the ``l2_`` budgets to 400 ps. Over a partition the
+top has only M6 for horizontal wires, and the cross links already take more
+than half of it over ``u_quad2``, so the moved bundle runs in the north
+margin on M2, M4 and M6, about 300 um from the east edge to ``u_quad2``. The
+base keeps the ``l2_`` port buffers of ports 8 to 11 beside ``u_quad2``, and
+the change reuses them as repeaters. The partition is not touched, because its
+``l2_`` budgets already allow for the longer route.
+
+
+Power grid
+==========
+
+In the partition, M1 and M2 rails follow the cell rows and M4 and M5 straps
+run across the whole outline. The supply pins are the M5 straps. The macros
+connect from their M4 supply pins to the M5 straps.
+
+In the top, M8 and M9 form a grid over the whole die. Sparse via stacks
+drop from it onto the partitions' M5 straps, planned every 30 um along each
+strap. The top's own cell areas in the south strip, the channels and the
+margins have M1 and M2 rails tied up to the same grid. The via stacks over a
+partition cost a few M6 and M7 tracks at each stack.
+
+The static drop limit of 3% is shared between the levels because their drops
+add. The partition's share is 1.5%, from the via stacks on its M5 straps
+down to its cells and macros, and the top's share is 1.5%, from the M8 and M9
+grid down to those via stacks and to its own cells and macros. Two rules keep
+the shares honest:
+
+* The top's analysis loads each partition's M5 pins with the partition's own
+  signed-off current. The sign-off command does this by default for a
+  hardened block, taking the power of the block's own run.
+* The partition's analysis places its supply sources only at the planned
+  via-stack positions on its M5 straps, not along their whole length. The
+  drop along M5 between two stacks then counts in the partition's share,
+  where it belongs.
+
+
+Sizes and margins
+=================
+
+Partition outline
+-----------------
+
+We make the partition square, and its side follows from the placed area at
+56% utilization::
+
+    side = sqrt((A_cells + A_macros) / 0.56)
+
+The macros take ``8 x 8.36 x 33.6 = 2,247 um2``. Our estimate of about
+120 x 120 um allows ``0.56 x 14,400 - 2,247 = 5,817 um2`` of standard cells,
+an average of 0.19 um2 (about 13 placement sites) for each of the estimated
+30,000 cells. These figures are estimates. The flow computes the final side
+from the cell area of the first synthesis.
+
+Across the width, four pairs with 10 um channels take
+``4 x (2 x 8.36 + 10) = 106.9 um`` of the 120 um. The channels could grow to
+about 13 um before the macro row no longer fits.
+
+Reorder macro channel
+---------------------
+
+Each pair's channel carries about 274 nets, the data, address and enable
+pins of the two macros. The macros block M1 to M4, so these nets leave the
+channel along its length on M3 and M5 only. The ASAP7 technology LEF gives a
+pitch of 0.036 um on M3 and 0.048 um on M5.
+
+===========  ==========  ==========  =======  ==========
+Channel      M3 tracks   M5 tracks   Total    Use
+===========  ==========  ==========  =======  ==========
+6 um         166         125         291      94%
+10 um        277         208         485      56%
+===========  ==========  ==========  =======  ==========
+
+A 6 um channel would be full before the supply straps and the reorder logic's
+own wiring are counted, so we keep at least 10 um.
+
+Pins
+----
+
+The pin counts per edge of the partition follow from the port widths. A
+full link is 216 pins: valid, a 72-bit flit and a credit one way, and valid,
+a 140-bit flit and a credit the other.
+
+=====  ====================================================  =====
+Edge   Interfaces                                            Pins
+=====  ====================================================  =====
+North  ``l2_``, 4 ports x 216                                864
+South  ``ch_``, 4 channels x 216                             864
+South  ``cfg_`` 77, ``clk``, ``rst_n``, ``scan_en``,         90
+       ``scan_in`` 4, ``scan_out`` 4, ``part_id`` 2
+East   ``peer1_`` out and in, ``peer2_`` out, 3 x 216        648
+West   ``peer3_`` out and in, ``peer2_`` in, 3 x 216         648
+=====  ====================================================  =====
+
+The 864 north pins need 35% of the 2,500 M5 tracks along the 120 um edge,
+and the 648 pins of a side edge need 39% of the 1,666 M4 tracks in its
+southern 80 um.
+
+At the top, the north edge carries the 16 ``l2_`` ports (3,456 pins), the
+south edge the 16 ``hbm_`` ports (3,456 pins) and the clock and reset, and
+the west edge the register port (79 pins) and the scan and test pins (44).
+
+Top outline and channels
+------------------------
+
+The width is ``10 + 4 x 120 + 3 x 10 + 10 = 530 um`` and the height
+``45 + 120 + 30 = 195 um``. The channels are at most 10 um wide, as the
+specification requires. A channel holds the registers of four links, 864
+flops. As SDFHx1 scan flops of 0.36 um2 they take 315 um2, 26% of the
+10 x 120 um channel.
+
+Five links cross ``u_quad1`` and five cross ``u_quad2``, 1,080 wires against
+the 1,875 M6 tracks over a 120 um partition (pitch 0.064 um), so M6 is 58%
+used there. The worst half of a link, from a pin edge to its register, spans
+about 255 um, which sets the flit and credit budgets below.
+
+North margin
+------------
+
+The late change adds an 864-wire bundle running east to west through the
+north margin. We size the margin so that the bundle takes under 70% of the
+horizontal tracks there.
+
+=====  =====================================  ===============
+Layer  Pitch                                  Tracks in 30 um
+=====  =====================================  ===============
+M2     0.036 um, 6 signal tracks per row      666
+M4     0.048 um                               625
+M6     0.064 um                               468
+Total                                         1,759
+=====  =====================================  ===============
+
+The bundle takes 49% of these tracks. The 70% mark would be reached at about
+21 um, and the rest of the margin serves the port buffers and their repeaters.
+
+Port budgets at the partition boundary
+--------------------------------------
+
+The budget is the part of the 833 ps cycle that the outside of the partition
+takes, as an input or output delay.
+
+=====================  ========  ========  ===================================
+Ports                  In (ns)   Out (ns)  Reason
+=====================  ========  ========  ===================================
+``l2_``                0.65      0.65      0.40 ns at the top pin after the
+                                           late change plus 0.25 ns for the
+                                           top's route
+``ch_``                0.40      0.40      adapter in the strip below, landing
+                                           macro output straight to the pin
+``peer*_`` flits       0.40      0.50      registered at both ends, up to
+                                           about 255 um to the link register
+``peer*_`` credits     0.25      0.30      combinational at both ends of the
+                                           four-cycle loop
+``cfg_``               0.40      0.40      registered at both ends
+=====================  ========  ========  ===================================
+
+The ``l2_`` budgets are set for the late change from the first run, so that
+the partition does not change with it. The credits get the tightest budgets
+because of the four-cycle credit loop. The receiver drives its credit
+straight from the dequeue of its stage-2 buffer, which leaves 533 ps inside
+the partition, and the sender's grant uses an arriving credit in the same
+cycle to steer a 140-bit flit into its output register, which leaves it
+583 ps.
+
+Clock
+-----
+
+``clk`` enters at the centre of the top's south edge. The top builds a trunk
+along the south strip to the four partition clock pins, at the centre of each
+partition's south edge, and balances its own registers to the partitions'
+internal insertion delay.
+
+================================  ===========
+Part                              Budget (ps)
+================================  ===========
+Top trunk                         250
+Partition tree                    300
+Total at every sink               550
+Limit at every sink               595
+Skew across the hierarchy         100
+================================  ===========
+
+The late change keeps both trees frozen, and its insertion delay at every
+sink must stay within 5 ps of the base.
+
+Static IR drop
+--------------
+
+We size the grid at 0.63 V, where the budget in millivolts is smallest and
+a given power draws the most current. Each level gets 1.5% of 0.63 V, which
+is 9.45 mV.
+
+=======================  ==========================  ========  ==========
+Level                    Macros                      Power     Current
+=======================  ==========================  ========  ==========
+``noc_quad`` (each)      8 reorder macros x 4 mW     32 mW     50.8 mA
+Four partitions          32 reorder macros x 4 mW    128 mW    203 mA
+``kenyaite_noc`` own     32 landing macros x 2.5 mW  80 mW     127 mA
+=======================  ==========================  ========  ==========
+
+The logic adds its own current, which comes from each level's power
+analysis of the workload run. The top's grid carries all of it, the
+partitions' signed-off currents included.
