@@ -1,0 +1,170 @@
+// Register port. The host's four-phase request on reg_clk is synchronised into
+// the network clock, where we issue one access on the cfg bus once link_ready
+// allows, wait for the quads' read data and raise an acknowledge that is
+// synchronised back. Address and data cross without synchronisers, because the
+// handshake holds them stable while they are sampled. The acknowledge is kept
+// through a network reset, and a write that was still requested when the reset
+// came is issued again afterwards, so it lands over the defaults.
+module noc_regs
+  import noc_pkg::*;
+(
+  input  logic reg_clk,
+  input  logic reg_rst_n,
+  input  logic test_mode,
+  input  logic reg_req,
+  input  logic reg_write,
+  input  logic [9:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic clk,
+  input  logic rst_n,
+  input  logic link_ready,
+  output logic cfg_valid,
+  output logic cfg_write,
+  output logic [9:0] cfg_addr,
+  output logic [31:0] cfg_wdata,
+  input  logic [31:0] cfg_rdata,
+  input  logic busy
+);
+
+  logic port_rst_n;
+  logic request_q;
+  logic ack_seen;
+  logic ack_armed;
+
+  logic port_ready;
+  logic request_seen;
+  logic [2:0] access_stage;
+  logic idle;
+  logic start;
+  logic finish;
+  logic access_done;
+  logic replay;
+  logic held_over;
+  logic enable_kept;
+  logic [31:0] read_data;
+
+  // Register port reset
+  reset_sync u_port_reset (
+    .clk(reg_clk),
+    .rst_n_in(reg_rst_n),
+    .test_mode,
+    .rst_n_out(port_rst_n)
+  );
+
+  // Host handshake
+  // An acknowledge left high by an abandoned access can still be in the
+  // synchroniser when the port leaves reset, so it is only believed after it
+  // has been seen low once.
+  always_ff @(posedge reg_clk) begin
+    if (!port_rst_n) begin
+      request_q <= 1'b0;
+      ack_armed <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      request_q <= reg_req;
+      if (!ack_seen) begin
+        ack_armed <= 1'b1;
+      end
+      reg_ack <= ack_seen && ack_armed;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (ack_seen && ack_armed && !reg_ack) begin
+      reg_rdata <= read_data;
+    end
+  end
+
+  sync_cell u_ack_sync (
+    .clk(reg_clk),
+    .d(access_done),
+    .q(ack_seen)
+  );
+
+  // Crossings into the network clock
+  sync_cell u_request_sync (
+    .clk,
+    .d(request_q),
+    .q(request_seen)
+  );
+
+  sync_cell u_port_reset_sync (
+    .clk,
+    .d(port_rst_n),
+    .q(port_ready)
+  );
+
+  // Access sequence
+  // cfg_valid is high in cycle t, the quads hold their read data from t+2,
+  // and we sample it at the end of t+3.
+  assign idle = !cfg_valid && access_stage == '0;
+  assign finish = rst_n && access_stage[2];
+  assign start = rst_n && port_ready && link_ready && idle && (replay || (request_seen && !access_done));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid <= 1'b0;
+      access_stage <= '0;
+    end else begin
+      cfg_valid <= start;
+      access_stage <= {access_stage[1:0], cfg_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && !replay) begin
+      cfg_write <= reg_write;
+      cfg_addr <= reg_addr;
+      cfg_wdata[31:1] <= reg_wdata[31:1];
+    end
+  end
+
+  // A CTRL write that was requested while the network reset was asserted is
+  // applied with enable cleared. The masks are back at their defaults by then,
+  // so traffic must wait until software has reprogrammed them and set enable.
+  assign enable_kept = replay ? cfg_wdata[0] && cfg_addr != ADDR_CTRL : reg_wdata[0] && !(held_over && reg_addr == ADDR_CTRL);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      cfg_wdata[0] <= enable_kept;
+    end
+  end
+
+  // STATUS is answered here, and the quads return zero for it
+  always_ff @(posedge clk) begin
+    if (finish && !cfg_write) begin
+      read_data <= cfg_rdata | {31'd0, busy && cfg_addr == ADDR_STATUS};
+    end
+  end
+
+  // Acknowledge and replay
+  // These two are cleared by the register port reset only. A network reset
+  // in the middle of a write that the host still requests sets replay, and
+  // the write is issued again from the held cfg registers after link_ready.
+  always_ff @(posedge clk) begin
+    if (!port_ready) begin
+      access_done <= 1'b0;
+      replay <= 1'b0;
+      held_over <= 1'b0;
+    end else begin
+      if (!rst_n && access_done && request_seen && cfg_write) begin
+        replay <= 1'b1;
+      end else if (finish) begin
+        replay <= 1'b0;
+      end
+      if (finish && request_seen) begin
+        access_done <= 1'b1;
+      end else if (idle && !replay && !request_seen) begin
+        access_done <= 1'b0;
+      end
+      if (!rst_n && request_seen) begin
+        held_over <= 1'b1;
+      end else if (finish || !request_seen) begin
+        held_over <= 1'b0;
+      end
+    end
+  end
+
+endmodule
