@@ -121,8 +121,8 @@ module noc_regs
     end
   end
 
-  // A CTRL write that was requested while the network reset was asserted is
-  // applied with enable cleared. The masks are back at their defaults by then,
+  // A CTRL write that was already requested when link_ready rose after a
+  // network reset is applied with enable cleared. The masks are back at their defaults by then,
   // so traffic must wait until software has reprogrammed them and set enable.
   assign enable_kept = replay ? cfg_wdata[0] && cfg_addr != ADDR_CTRL : reg_wdata[0] && !(held_over && reg_addr == ADDR_CTRL);
 
@@ -159,9 +159,9 @@ module noc_regs
       end else if (idle && !replay && !request_seen) begin
         access_done <= 1'b0;
       end
-      if (!rst_n && request_seen) begin
+      if (!rst_n) begin
         held_over <= 1'b1;
-      end else if (finish || !request_seen) begin
+      end else if (finish || link_ready && !request_seen) begin
         held_over <= 1'b0;
       end
     end
