@@ -65,7 +65,14 @@ module noc_quad_regs
   assign count_select = address[9:5] == ADDR_COUNT_BASE[9:5] && address[4:3] == part_id;
   assign owner = part_id == 2'd0;
   assign index = address[2:1];
-  assign mask_word = masks[SECTOR_WIDTH*index +: SECTOR_WIDTH];
+  always_comb begin
+    mask_word = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (index == 2'(j)) begin
+        mask_word = masks[SECTOR_WIDTH*j +: SECTOR_WIDTH];
+      end
+    end
+  end
 
   // Control and masks
   // A mask write while enable is 1 is dropped, because a sector must not
@@ -85,11 +92,13 @@ module noc_quad_regs
       if (ctrl_select) begin
         enable <= wdata[0];
       end
-      if (mask_select && !enable) begin
-        if (address[0]) begin
-          masks[SECTOR_WIDTH*index+32 +: SECTOR_WIDTH-32] <= wdata[SECTOR_WIDTH-33:0];
-        end else begin
-          masks[SECTOR_WIDTH*index +: 32] <= wdata;
+      for (int j = 0; j < 4; j++) begin
+        if (mask_select && !enable && index == 2'(j)) begin
+          if (address[0]) begin
+            masks[SECTOR_WIDTH*j+32 +: SECTOR_WIDTH-32] <= wdata[SECTOR_WIDTH-33:0];
+          end else begin
+            masks[SECTOR_WIDTH*j +: 32] <= wdata;
+          end
         end
       end
     end

@@ -31,8 +31,14 @@ module noc_rob
   logic [127:0] word_error_q;
   logic credit_q;
   logic [3:0] credit_count_q;
+  logic [3:0] count_spent;
+  logic [3:0] count_kept;
   logic credit_ready;
   logic read_issue;
+  logic head_valid_q;
+  logic [WORD_WIDTH-1:0] head_next;
+  logic stay_valid;
+  logic next_valid;
   logic read_error_q;
   logic read_pending_q;
   logic release_q;
@@ -68,7 +74,8 @@ module noc_rob
   );
 
   // Word state. A word's valid bit rises at its write edge, so it can
-  // never be read in the cycle it is written.
+  // never be read in the cycle it is written. The head word is cleared
+  // whenever a credit is ready, which only matters when it is valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid_q <= '0;
@@ -76,7 +83,7 @@ module noc_rob
       for (int w = 0; w < 128; w++) begin
         if (in_valid && write_word == WORD_WIDTH'(w)) begin
           word_valid_q[w] <= 1'b1;
-        end else if (read_issue && head_word_q == WORD_WIDTH'(w)) begin
+        end else if (credit_ready && head_word_q == WORD_WIDTH'(w)) begin
           word_valid_q[w] <= 1'b0;
         end
       end
@@ -109,16 +116,32 @@ module noc_rob
     .gated_clk   (count_clk)
   );
 
+  // The late read_issue only drives the last mux
+  assign count_spent = credit_q ? credit_count_q : credit_count_q - 4'd1;
+  assign count_kept = credit_q ? credit_count_q + 4'd1 : credit_count_q;
+
   always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       credit_count_q <= '0;
     end else begin
-      credit_count_q <= credit_count_q + 4'(credit_q) - 4'(read_issue);
+      credit_count_q <= read_issue ? count_spent : count_kept;
     end
   end
 
-  // Drain in tag order, beat 0 then beat 1
-  assign read_issue = word_valid_q[head_word_q] & credit_ready;
+  // Drain in tag order, beat 0 then beat 1. head_valid_q mirrors the head
+  // word's valid bit, so the read does not wait for the 128-way valid mux.
+  assign head_next = head_word_q + WORD_WIDTH'(1);
+  assign stay_valid = head_valid_q | (in_valid && write_word == head_word_q);
+  assign next_valid = word_valid_q[head_next] | (in_valid && write_word == head_next);
+  assign read_issue = head_valid_q & credit_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= read_issue ? next_valid : stay_valid;
+    end
+  end
 
   clock_gate u_head_gate (
     .clk         (clk),
@@ -131,7 +154,7 @@ module noc_rob
     if (!rst_n) begin
       head_word_q <= '0;
     end else begin
-      head_word_q <= head_word_q + WORD_WIDTH'(1);
+      head_word_q <= head_next;
     end
     read_word_q <= head_word_q;
     read_error_q <= word_error_q[head_word_q];
@@ -169,6 +192,7 @@ module noc_rob
   always @(posedge clk) begin
     if (rst_n) begin
       landing_free : assert (!(in_valid && word_valid_q[write_word]));
+      head_mirror : assert (head_valid_q == word_valid_q[head_word_q]);
       credit_overflow : assert (!(credit_count_q == 4'hf && credit_q && !read_issue));
     end
   end
