@@ -30,6 +30,9 @@ module noc_regs
 
   logic port_rst_n;
   logic request_q;
+  logic held_write;
+  logic [9:0] held_address;
+  logic [31:0] held_wdata;
   logic ack_seen;
   logic ack_armed;
 
@@ -68,6 +71,17 @@ module noc_regs
         ack_armed <= 1'b1;
       end
       reg_ack <= ack_seen && ack_armed;
+    end
+  end
+
+  // Access fields for the clk side
+  // They load only while no request is registered, so they stay still from
+  // the edge that registers the request until the host drops it.
+  always_ff @(posedge reg_clk) begin
+    if (!request_q) begin
+      held_write <= reg_write;
+      held_address <= reg_addr;
+      held_wdata <= reg_wdata;
     end
   end
 
@@ -115,16 +129,16 @@ module noc_regs
 
   always_ff @(posedge clk) begin
     if (start && !replay) begin
-      cfg_write <= reg_write;
-      cfg_addr <= reg_addr;
-      cfg_wdata[31:1] <= reg_wdata[31:1];
+      cfg_write <= held_write;
+      cfg_addr <= held_address;
+      cfg_wdata[31:1] <= held_wdata[31:1];
     end
   end
 
   // A CTRL write that was already requested when link_ready rose after a
   // network reset is applied with enable cleared. The masks are back at their defaults by then,
   // so traffic must wait until software has reprogrammed them and set enable.
-  assign enable_kept = replay ? cfg_wdata[0] && cfg_addr != ADDR_CTRL : reg_wdata[0] && !(held_over && reg_addr == ADDR_CTRL);
+  assign enable_kept = replay ? cfg_wdata[0] && cfg_addr != ADDR_CTRL : held_wdata[0] && !(held_over && held_address == ADDR_CTRL);
 
   always_ff @(posedge clk) begin
     if (start) begin

@@ -1,0 +1,56 @@
+{
+  "top": "noc_quad",
+  "files": [
+    "rtl/noc_pkg.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/noc_switch.sv",
+    "rtl/noc_rob.sv",
+    "rtl/noc_ingress.sv",
+    "rtl/noc_quad_regs.sv",
+    "rtl/noc_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "kenyaite_noc_tb",
+    "instance": "dut.u_quad0",
+    "files": [
+      "rtl/sram_64x64.sv",
+      "rtl/sync_cell.sv",
+      "rtl/reset_sync.sv",
+      "rtl/noc_channel_adapter.sv",
+      "rtl/noc_link_stage.sv",
+      "rtl/noc_regs.sv",
+      "rtl/kenyaite_noc.sv",
+      "tb/kenyaite_noc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency",
+      "+test=write_read +seed=2",
+      "+test=mixed +seed=3",
+      "+test=tags",
+      "+test=slots",
+      "+test=net_reset +seed=4",
+      "+test=reg_reset +seed=5",
+      "+test=reset_in_write",
+      "+test=hash_mask +seed=6",
+      "+test=reset_masks +seed=7"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/noc_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/noc_quad/setup.tcl", "sdc": ["constraints/noc_quad.sdc"]},
+  "goal": {"figure": "bench_read_beats_per_port_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Building the 4 Processor SB-PRAM Prototype"]}
+}
