@@ -62,7 +62,8 @@
       "+test=reg_reset +seed=5",
       "+test=reset_in_write",
       "+test=hash_mask +seed=6",
-      "+test=reset_masks +seed=7"
+      "+test=reset_masks +seed=7",
+      "+test=fairness +seed=8 +test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,9 +12,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833}
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "kenyaite_noc_tb",
     "instance": "dut.u_quad0",
@@ -43,14 +51,30 @@
       "+test=reg_reset +seed=5",
       "+test=reset_in_write",
       "+test=hash_mask +seed=6",
-      "+test=reset_masks +seed=7"
+      "+test=reset_masks +seed=7",
+      "+test=fairness +seed=8 +test_mode"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/noc_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/noc_quad/setup.tcl", "sdc": ["constraints/noc_quad.sdc"]},
-  "goal": {"figure": "bench_read_beats_per_port_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Building the 4 Processor SB-PRAM Prototype"]}
+  "flow": {
+    "config": "flow/noc_quad/setup.tcl",
+    "sdc": [
+      "constraints/noc_quad.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_beats_per_port_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Building the 4 Processor SB-PRAM Prototype"
+    ]
+  }
 }

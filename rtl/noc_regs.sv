@@ -135,8 +135,8 @@ module noc_regs
     end
   end
 
-  // A CTRL write that was already requested when link_ready rose after a
-  // network reset is applied with enable cleared. The masks are back at their defaults by then,
+  // A CTRL write whose request is seen here while the network reset is
+  // asserted is applied with enable cleared. The masks are back at their defaults by then,
   // so traffic must wait until software has reprogrammed them and set enable.
   assign enable_kept = replay ? cfg_wdata[0] && cfg_addr != ADDR_CTRL : held_wdata[0] && !(held_over && held_address == ADDR_CTRL);
 
@@ -173,9 +173,9 @@ module noc_regs
       end else if (idle && !replay && !request_seen) begin
         access_done <= 1'b0;
       end
-      if (!rst_n) begin
+      if (!rst_n && request_seen) begin
         held_over <= 1'b1;
-      end else if (finish || link_ready && !request_seen) begin
+      end else if (finish || !request_seen) begin
         held_over <= 1'b0;
       end
     end

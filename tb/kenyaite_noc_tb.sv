@@ -8,6 +8,8 @@ module kenyaite_noc_tb;
   localparam int TAGS = 64;
   localparam int SLOTS = 32;
   localparam int LINK_START = 16;
+  localparam int SYNC_STAGES = 2;
+  localparam int QUIET_EDGE = 3;
   localparam int HBM_RSP_CREDITS = 4;
   localparam int MAX_CREDITS = 8;
   localparam int REQUEST_LATENCY_LIMIT = 8;
@@ -15,6 +17,8 @@ module kenyaite_noc_tb;
   localparam real THROUGHPUT_LIMIT = 0.4;
   localparam real REG_PERIOD_NS = 10.0;
   localparam int ERROR_LIMIT = 20;
+  localparam int WRITE_RELEASE_LIMIT = 60;
+  localparam real SHARE_TOLERANCE = 0.4;
 
   localparam logic [9:0] ADDR_CTRL = 10'h000;
   localparam logic [9:0] ADDR_STATUS = 10'h001;
@@ -140,6 +144,7 @@ module kenyaite_noc_tb;
   // Run settings
   string test_name;
   int seed = 1;
+  int unsigned side_state = 1;
   real period_ns = 0.833;
   int errors = 0;
   bit finished = 1'b0;
@@ -153,6 +158,9 @@ module kenyaite_noc_tb;
   bit held_over = 1'b0;
   mask_set_t masks = DEFAULT_MASKS;
   int depth = 0;
+  int first_credit_cycle = LINK_START;
+  int quiet_edge = QUIET_EDGE;
+  int first_rsp_credit [CHANNELS];
 
   // Requester settings and state
   bit traffic_on [PORTS];
@@ -169,6 +177,7 @@ module kenyaite_noc_tb;
   int rsp_delay_max [PORTS];
   int rsp_start [PORTS];
   bit junk_inputs = 1'b0;
+  bit rsp_hold [PORTS];
 
   op_t op_queue [PORTS][$];
   send_t send_queue [PORTS][$];
@@ -194,6 +203,8 @@ module kenyaite_noc_tb;
   int latency_min = 18;
   int latency_max = 22;
   bit shuffle = 1'b0;
+  int error_percent = 0;
+  bit ch_hold [CHANNELS];
 
   entry_t ch_queue [CHANNELS][$];
   beat_t ch_pending [CHANNELS][$];
@@ -225,6 +236,8 @@ module kenyaite_noc_tb;
   int far_requests = 0;
   bit watch_slots = 1'b0;
   int watched_slots_min = 0;
+  bit count_shares = 1'b0;
+  int share_count [PORTS];
 
   // Values driven at the next falling edge
   logic [15:0] next_l2_req_valid = '0;
@@ -304,6 +317,16 @@ module kenyaite_noc_tb;
   function automatic line_t stored_line(ref line_t memory [key_t], input key_t key);
     if (memory.exists(key)) return memory[key];
     return pattern(key[34:0]);
+  endfunction
+
+  // Error flags and reset junk draw from a xorshift stream of their own, so that
+  // they leave the traffic of each run as it was. Verilator's $random(seed)
+  // would take from the $urandom stream instead.
+  function automatic int unsigned side_random();
+    side_state ^= side_state << 13;
+    side_state ^= side_state >> 17;
+    side_state ^= side_state << 5;
+    return side_state;
   endfunction
 
   function automatic line_t random_line();
@@ -504,6 +527,7 @@ module kenyaite_noc_tb;
       for (int s = 0; s < SLOTS; s++) slot_beats[c][s] = 0;
       next_hbm_req_credit[c] = 1'b0;
       next_hbm_rsp_valid[c] = 1'b0;
+      first_rsp_credit[c] = -1;
     end
     masks = DEFAULT_MASKS;
     // A CTRL write requested before the reset ends is applied with enable cleared
@@ -529,8 +553,8 @@ module kenyaite_noc_tb;
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       if (l2_req_credit[p]) begin
-        if (edge_index <= LINK_START) begin
-          fail($sformatf("l2_req_credit[%0d] is 1 in cycle %0d after reset, before cycle 16", p, edge_index - 1));
+        if (edge_index <= first_credit_cycle) begin
+          fail($sformatf("l2_req_credit[%0d] is 1 in cycle %0d after reset, before cycle %0d", p, edge_index - 1, first_credit_cycle));
         end else if (enable_state == ENABLE_OFF) begin
           fail($sformatf("l2_req_credit[%0d] is 1 while CTRL.enable is 0", p));
         end
@@ -543,8 +567,14 @@ module kenyaite_noc_tb;
     /*verilator unroll_disable*/
     for (int c = 0; c < CHANNELS; c++) begin
       if (hbm_rsp_credit[c]) begin
-        if (edge_index <= LINK_START) begin
-          fail($sformatf("hbm_rsp_credit[%0d] is 1 in cycle %0d after reset, before cycle 16", c, edge_index - 1));
+        if (edge_index <= first_credit_cycle) begin
+          fail($sformatf("hbm_rsp_credit[%0d] is 1 in cycle %0d after reset, before cycle %0d", c, edge_index - 1, first_credit_cycle));
+        end
+        if (first_rsp_credit[c] < 0) begin
+          first_rsp_credit[c] = edge_index - 1;
+          if (first_rsp_credit[c] != first_credit_cycle) begin
+            fail($sformatf("first hbm_rsp_credit[%0d] after reset in cycle %0d, expected cycle %0d", c, first_rsp_credit[c], first_credit_cycle));
+          end
         end
         ch_rsp_credit[c]++;
         if (ch_rsp_credit[c] > HBM_RSP_CREDITS) begin
@@ -613,7 +643,7 @@ module kenyaite_noc_tb;
       rsp_owed[port]++;
     end
     next_l2_rsp_credit[port] = 1'b0;
-    if (rsp_owed[port] > 0 && edge_index >= rsp_start[port]) begin
+    if (rsp_owed[port] > 0 && edge_index >= rsp_start[port] && !rsp_hold[port]) begin
       next_l2_rsp_credit[port] = 1'b1;
       rsp_owed[port]--;
       rsp_held[port]++;
@@ -737,6 +767,7 @@ module kenyaite_noc_tb;
       slot_port[channel][entry.slot] = port;
       slot_seq[channel][entry.slot] = seq;
       if ((channel >> 2) == (((port >> 2) + 2) % 4)) far_requests++;
+      if (count_shares) share_count[port]++;
       entry.kind = FLIT_READ;
       ch_queue[channel].push_back(entry);
     end
@@ -748,12 +779,19 @@ module kenyaite_noc_tb;
     beat_t beat;
     int ready = edge_index + $urandom_range(latency_max, latency_min);
     if (entry.kind == FLIT_READ) begin
+      int port = slot_port[channel][entry.slot];
+      int seq = slot_seq[channel][entry.slot];
       /*verilator unroll_disable*/
       for (int b = 0; b < 2; b++) begin
+        logic error = error_flag(entry.sector, b);
+        if (error_percent > 0) begin
+          error = side_random() % 100 < error_percent;
+          if (read_known(port, seq)) reads_out[port][seq - reads_base[port]].error[b] = error;
+        end
         if (shuffle) ready = edge_index + $urandom_range(latency_max, latency_min);
         beat.ready = ready;
         beat.slot = entry.slot;
-        beat.flit = {error_flag(entry.sector, b), 4'b0, 1'b0, entry.slot, 1'(b), b == 1 ? line[255:128] : line[127:0]};
+        beat.flit = {error, 4'b0, 1'b0, entry.slot, 1'(b), b == 1 ? line[255:128] : line[127:0]};
         ch_pending[channel].push_back(beat);
       end
     end else if (entry.kind == FLIT_LAST) begin
@@ -811,10 +849,25 @@ module kenyaite_noc_tb;
       ch_wait[channel] = ch_gap[channel];
     end
     next_hbm_req_credit[channel] = 1'b0;
-    if (ch_owed[channel] > 0 && edge_index >= ch_start[channel]) begin
+    if (ch_owed[channel] > 0 && edge_index >= ch_start[channel] && !ch_hold[channel]) begin
       next_hbm_req_credit[channel] = 1'b1;
       ch_owed[channel]--;
       ch_held[channel]++;
+    end
+  endfunction
+
+  // The block ignores flits sampled from the third edge after rst_n falls up to
+  // quiet_edge after it rises, so we drive random ones there.
+  function automatic void drive_reset_junk();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      next_l2_req_valid[p] = 1'(side_random());
+      next_l2_req_flit[p] = 72'({side_random(), side_random(), side_random()});
+    end
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) begin
+      next_hbm_rsp_valid[c] = 1'(side_random());
+      next_hbm_rsp_flit[c] = 140'({side_random(), side_random(), side_random(), side_random(), side_random()});
     end
   endfunction
 
@@ -829,15 +882,17 @@ module kenyaite_noc_tb;
       accept_time = 1.0e9;
       if (reset_edges == 1) drop_link_state();
       if (reset_edges >= 4) check_quiet_in_reset();
+      if (reset_edges >= 2) drive_reset_junk();
     end else begin
       reset_edges = 0;
       edge_index++;
-      if (edge_index == LINK_START) accept_time = $realtime;
+      if (edge_index == first_credit_cycle) accept_time = $realtime;
       collect_block_credits();
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) run_requester(p);
       /*verilator unroll_disable*/
       for (int c = 0; c < CHANNELS; c++) run_channel(c);
+      if (edge_index < quiet_edge) drive_reset_junk();
       if (watch_slots) begin
         total = 0;
         /*verilator unroll_disable*/
@@ -885,7 +940,6 @@ module kenyaite_noc_tb;
             next_reg_addr = active.addr;
             next_reg_wdata = active.write ? active.data : '0;
             if (active.write && active.addr == ADDR_CTRL) enable_state = ENABLE_PENDING;
-            held_over = !rst_n;
             host_state = HOST_WAIT_ACK;
           end
         end
@@ -926,7 +980,9 @@ module kenyaite_noc_tb;
     end
   end
 
+  // An access counts as held over a network reset when reg_req rises while rst_n is low
   always @(negedge reg_clk) begin
+    if (next_reg_req && !reg_req) held_over = !rst_n;
     reg_req <= next_reg_req;
     reg_write <= next_reg_write;
     reg_addr <= next_reg_addr;
@@ -1132,6 +1188,75 @@ module kenyaite_noc_tb;
     if (value < THROUGHPUT_LIMIT) fail($sformatf("%0.3f beats per port per cycle, below %0.1f", value, THROUGHPUT_LIMIT));
   endtask
 
+  function automatic op_t read_op(sector_t sector);
+    op_t op;
+    op.write = 1'b0;
+    op.sector = sector;
+    op.enables = '0;
+    op.data = '0;
+    return op;
+  endfunction
+
+  function automatic bit ports_sent();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if ((traffic_on[p] && ops_left[p] != 0) || op_queue[p].size() != 0 || send_queue[p].size() != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every read of the port has reached its channel and the channel has sent all its beats
+  function automatic bit channels_answered();
+    if (!ports_sent()) return 1'b0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (ch_queue[c].size() != 0 || ch_pending[c].size() != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit writes_delivered();
+    if (!ports_sent() || writes_out.size() != 0) return 1'b0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (ch_data_left[c] != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Round robin serves each waiting input of an output once in every four grants,
+  // so ports that wait for one resource alike must get equal shares of it. We
+  // count the reads that reach the channels, which also depend on how many of a
+  // port's landing slots fill or drain in the window, so 40% either way is allowed.
+  task automatic measure_shares(input int warmup, input int window);
+    wait_cycles(warmup);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) share_count[p] = 0;
+    count_shares = 1'b1;
+    wait_cycles(window);
+    count_shares = 1'b0;
+  endtask
+
+  function automatic void check_shares(input int first, input int count, input string what);
+    int total = 0;
+    real mean;
+    string counts = "";
+    /*verilator unroll_disable*/
+    for (int p = first; p < first + count; p++) begin
+      total += share_count[p];
+      counts = {counts, $sformatf(" %0d", share_count[p])};
+    end
+    mean = real'(total) / count;
+    $display("%s, ports %0d to %0d:%s", what, first, first + count - 1, counts);
+    if (total < 8 * count) fail($sformatf("%s: only %0d in the window, so the shares do not hold", what, total));
+    /*verilator unroll_disable*/
+    for (int p = first; p < first + count; p++) begin
+      if (share_count[p] < (1.0 - SHARE_TOLERANCE) * mean || share_count[p] > (1.0 + SHARE_TOLERANCE) * mean) begin
+        fail($sformatf("%s: port %0d got %0d, outside %0.0f%% of the mean %0.1f", what, p, share_count[p], 100.0 * SHARE_TOLERANCE, mean));
+      end
+    end
+  endfunction
+
   // Tests
 
   task automatic test_workload();
@@ -1257,7 +1382,42 @@ module kenyaite_noc_tb;
     check_idle(1'b0);
     queue_port_counters(port, "after the tag runs");
     wait_registers();
+
+    // responses held at one port, with the rest of the block idle
+    traffic = TRAFFIC_READS;
+    /*verilator unroll_disable*/
+    for (int quad = 0; quad < 4; quad++) begin
+      int held = 4 * quad + $urandom_range(3);
+      int waited = 0;
+      port_targets[held] = quad_channels(quad);
+      rsp_hold[held] = 1'b1;
+      ops_left[held] = 24;
+      traffic_on[held] = 1'b1;
+      while (!channels_answered()) begin
+        @(negedge clk);
+        if (++waited > 1000) begin
+          fail($sformatf("reads of port %0d were not answered within 1000 cycles", held));
+          break;
+        end
+      end
+      wait_cycles(40);
+      queue_check(ADDR_STATUS, 32'h1, $sformatf("STATUS with responses held at port %0d", held));
+      wait_registers();
+      if (reads_out[held].size() == 0) fail($sformatf("port %0d has no read outstanding, so the STATUS test does not hold", held));
+      rsp_hold[held] = 1'b0;
+      wait_idle(2000, $sformatf("held responses of port %0d", held));
+      port_targets[held] = '1;
+    end
+    check_idle(1'b0);
   endtask
+
+  function automatic bit channels_full();
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (slots_busy[c] != SLOTS) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   task automatic test_slots();
     int channel = $urandom_range(CHANNELS - 1);
@@ -1277,6 +1437,74 @@ module kenyaite_noc_tb;
     wait_idle(6000, $sformatf("reads to channel %0d", channel));
     $display("channel %0d: at most %0d landing slots in use", channel, slots_max[channel]);
     if (slots_max[channel] != SLOTS) fail($sformatf("channel %0d had at most %0d of its %0d slots in use", channel, slots_max[channel], SLOTS));
+    check_idle(1'b0);
+    test_writes_without_slots();
+  endtask
+
+  // Every channel gets all 32 slots taken by one port. A write needs no landing
+  // slot, so once its channel returns credits it must go out although every
+  // slot is still in use. Reads sent after that wait for a slot.
+  // Port 4q+i uses output slot i of both request stages, so that no port's
+  // stalled write packet holds a switch output that another port needs.
+  task automatic test_writes_without_slots();
+    int waited = 0;
+    latency_min = 400;
+    latency_max = 450;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) port_targets[p] = 16'(1 << (4 * (((p >> 2) + p) % 4) + p % 4));
+    build_work_sets(4);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < SLOTS; i++) op_queue[p].push_back(read_op(random_sector(REGION_SHARED, p, port_targets[p])));
+    end
+    while (!channels_full()) begin
+      @(negedge clk);
+      if (++waited > 600) begin
+        fail("the landing slots of every channel were not all in use within 600 cycles");
+        break;
+      end
+    end
+
+    // writes queue while the channels hold back their credits
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) ch_hold[c] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      foreach (work_set[p][i]) begin
+        op_t op;
+        op.write = 1'b1;
+        op.sector = work_set[p][i];
+        op.enables = random_enables();
+        op.data = random_line();
+        op_queue[p].push_back(op);
+      end
+    end
+    wait_cycles(60);
+    if (writes_delivered()) fail("every write reached its channel without credits, so the test does not hold");
+
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) ch_hold[c] = 1'b0;
+    waited = 0;
+    while (!writes_delivered()) begin
+      @(negedge clk);
+      if (++waited > WRITE_RELEASE_LIMIT) begin
+        fail($sformatf("queued writes did not reach their channels within %0d cycles of the credits, with every landing slot in use", WRITE_RELEASE_LIMIT));
+        break;
+      end
+    end
+    if (!channels_full()) fail("a landing slot was freed before the writes went out, so the test does not hold");
+
+    // reads that find every slot in use
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) op_queue[p].push_back(read_op(random_sector(REGION_SHARED, p, port_targets[p])));
+    end
+    wait_idle(3000, "reads and writes behind withheld credits");
+    read_back_work_sets();
+    wait_idle(3000, "reading back the writes");
     check_idle(1'b0);
   endtask
 
@@ -1319,6 +1547,27 @@ module kenyaite_noc_tb;
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) queue_port_counters($urandom_range(PORTS - 1), "after traffic since the reset");
     wait_registers();
+
+    // CTRL write raised right after the release. The host raises reg_req half a
+    // reg_clk period after it takes the access, and rst_n rises within the 1.5 ns
+    // before that, so the request reaches the network clock well before cycle 16.
+    begin
+      int posted;
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles($urandom_range(20, 5));
+      posted = post_access(1'b1, ADDR_CTRL, 32'h1);
+      wait (host_started == posted);
+      #(REG_PERIOD_NS / 2.0 * 1ns - 1.5ns);
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_registers();
+      if (enable_state != ENABLE_ON) fail("reg_req rose before rst_n, so the CTRL test does not hold");
+      settle_credits();
+      queue_check(ADDR_CTRL, 32'h1, "CTRL written straight after the reset");
+      queue_check(ADDR_STATUS, 32'h0, "STATUS after the reset");
+      wait_registers();
+    end
   endtask
 
   task automatic test_reg_reset();
@@ -1519,6 +1768,51 @@ module kenyaite_noc_tb;
     check_idle(1'b0);
   endtask
 
+  // CTRL is written only once the first credits are out, to keep this run clear
+  // of the early CTRL write that the net_reset run checks.
+  task automatic enable_after_start();
+    wait_cycles(LINK_START + 2);
+    enable_traffic();
+  endtask
+
+  task automatic test_fairness();
+    int channel = $urandom_range(CHANNELS - 1);
+    latency_min = 5;
+    latency_max = 20;
+    shuffle = 1'b1;
+    enable_traffic();
+
+    // all ports read one channel
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) port_targets[p] = 16'(1 << channel);
+    start_traffic(TRAFFIC_READS, -1);
+    measure_shares(300, 1200);
+    check_shares(0, PORTS, $sformatf("reads at channel %0d", channel));
+
+    // reset while beats land and drain
+    stop_traffic();
+    network_reset($urandom_range(20, 5));
+    enable_after_start();
+
+    // four ports share each response stage-1 output
+    /*verilator unroll_disable*/
+    for (int slot = 0; slot < 4; slot++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) port_targets[p] = 16'(1 << (4 * (((p >> 2) + 4 - slot) % 4) + p % 4));
+      start_traffic(TRAFFIC_READS, -1);
+      measure_shares(300, 900);
+      /*verilator unroll_disable*/
+      for (int quad = 0; quad < 4; quad++) check_shares(4 * quad, 4, $sformatf("reads with responses on output slot %0d", slot));
+      stop_traffic();
+      if (slot < 3) begin
+        network_reset($urandom_range(20, 5));
+        enable_after_start();
+      end
+    end
+    wait_idle(3000, "reads on output slot 3");
+    check_idle(1'b0);
+  endtask
+
   // Clocks
 
   initial begin
@@ -1560,7 +1854,14 @@ module kenyaite_noc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    side_state = 32'(seed) ^ 32'h9E3779B9;
+    if ($test$plusargs("test_mode")) begin
+      // The reset synchronisers are bypassed, so the reset pipeline loses their two edges
+      test_mode = 1'b1;
+      first_credit_cycle = LINK_START - SYNC_STAGES;
+      quiet_edge = QUIET_EDGE - SYNC_STAGES;
+    end
+    $display("test %s seed %0d clk period %0.3f ns test_mode %0d", test_name, seed, period_ns, test_mode);
 
     // defaults: fast requesters and channels, full credits
     /*verilator unroll_disable*/
@@ -1573,6 +1874,7 @@ module kenyaite_noc_tb;
       rsp_delay_min[p] = 0;
       rsp_delay_max[p] = 0;
       rsp_start[p] = LINK_START;
+      rsp_hold[p] = 1'b0;
       in_flight_max[p] = 0;
       next_l2_req_flit[p] = '0;
     end
@@ -1581,6 +1883,8 @@ module kenyaite_noc_tb;
       ch_entries[c] = MAX_CREDITS;
       ch_start[c] = LINK_START;
       ch_gap[c] = 0;
+      ch_hold[c] = 1'b0;
+      first_rsp_credit[c] = -1;
       slots_max[c] = 0;
       next_hbm_rsp_flit[c] = '0;
     end
@@ -1608,6 +1912,8 @@ module kenyaite_noc_tb;
       end
       default: ;
     endcase
+    // random error flags from the channels, except in the latency run
+    if (test_name != "latency") error_percent = 50;
 
     // Both resets fall after time 0, so the asynchronous assertion has an edge to act on
     // even when the registers start at random values.
@@ -1631,6 +1937,7 @@ module kenyaite_noc_tb;
       "reset_in_write": test_reset_in_write();
       "hash_mask": test_hash_mask();
       "reset_masks": test_reset_masks();
+      "fairness": test_fairness();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
