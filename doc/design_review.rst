@@ -123,8 +123,10 @@ the first plan, and S1 and S2 from the review of the revised plan.
      - CTRL.enable, cleared by ``rst_n``, holds back the ``l2_req`` credits
        until software has reprogrammed the masks and set it. Mask writes are
        accepted only while enable is 0, so a write left pending by the reset
-       lands before any traffic.
-     - ``+test=reset_masks``.
+       lands before any traffic, and a CTRL write left pending by the reset
+       is applied with enable cleared.
+     - ``+test=reset_masks``, ``+test=reset_in_write`` and the last step of
+       ``+test=net_reset``.
    * - S2
      - The split of the IR-drop limit left two drops out. The top's analysis
        carried no partition current, and the partition's analysis fed its M5

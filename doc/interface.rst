@@ -125,8 +125,11 @@ cycle 16               the block may drive its first credit. A requester or
 edge 17                the earliest edge at which a first credit is sampled
 =====================  ======================================================
 
+With ``test_mode`` at 1 the reset synchronisers are passed by, so the
+whole table moves two edges earlier (the first credit in cycle 14).
+
 A flit sampled at an input of the block from the third edge after ``rst_n``
-falls up to edge 3 after it rises is ignored, and one accepted earlier is
+falls up to edge 3 after it rises (edge 1 with ``test_mode`` at 1) is ignored, and one accepted earlier is
 dropped with everything else in flight. A sender that follows the protocol
 has no credit to send one before cycle 17 anyway. The ``l2_req`` credits
 wait for CTRL.enable in addition, which software can set only through an
@@ -151,7 +154,13 @@ until the start described above. A network reset alone:
 * clears the counters,
 * holds every register access until cycle 16 after the release. An access
   that was in flight when ``rst_n`` asserted completes after that, applied
-  over the defaults, and is then acknowledged.
+  over the defaults, and is then acknowledged. A CTRL write whose request
+  reaches the network clock while the reset is asserted is applied with
+  enable cleared, so traffic never restarts under the default masks. The
+  request reaches the network clock two ``reg_clk`` edges and two ``clk``
+  edges after ``reg_req`` rises. A CTRL write raised after the reset ends is
+  applied as written, and one raised within that delay of the release may
+  end either way.
 
 While ``rst_n`` is low, every requester and channel must ignore credits and
 flits from the block and reset its own link state, with its credit counters
@@ -253,8 +262,8 @@ Counter or STATUS read during      Returns the value of some cycle between
 traffic                            the request and the acknowledge.
 Register access in flight when     Completes after cycle 16, applied over
 ``rst_n`` asserts                  the defaults, then acknowledged. A CTRL
-                                   write that sets enable therefore restarts
-                                   traffic under the default masks.
+                                   write leaves enable at 0, so software
+                                   reprograms the masks and sets it again.
 =================================  ==========================================
 
 Changing the hash masks
@@ -275,8 +284,6 @@ To change the masks while the block is running, software:
 4. writes the eight mask registers,
 5. writes 1 to CTRL.
 
-Software must not write CTRL while a network reset can assert, to avoid the
-restart under default masks shown in the table above.
 
 
 Requesters and channels

@@ -342,6 +342,9 @@ guards against this:
   ignored otherwise.
 * A mask write left pending by the reset completes after cycle 16, while
   enable is still 0, so it never lands in live traffic.
+* A CTRL write left pending by the reset is applied with enable cleared,
+  because software that issued it before the reset has not reprogrammed the
+  masks yet.
 
 The software sequence is given in the interface specification.
 
