@@ -137,6 +137,25 @@ the first plan, and S1 and S2 from the review of the revised plan.
        signed-off current, and the partition's analysis places its supply
        sources only at the via-stack positions on its M5 straps.
      - Static IR-drop runs of both levels (planned).
+   * - M1
+     - Found with the reference model. Channels that answer after 120 cycles
+       hold all 32 landing slots of a channel, and the workload falls to
+       0.387 read beats per port per cycle at three entries (0.407 after 100
+       cycles).
+     - moderate
+     - None yet. The specification states the channel latency that the 0.4
+       goal assumes (up to about 100 cycles). With 64 slots the model gives
+       0.442 after 120 cycles, which is a change of the architecture and
+       needs its own review.
+     - ``model/noc_model.py --table --channel-latency 120``.
+   * - M2
+     - Found with the message model. The register port's reset leaves an
+       acknowledge in its synchroniser, and a new request from the host
+       would be acknowledged by it without being applied.
+     - moderate
+     - The register side believes an acknowledge only after it has seen the
+       synchronised acknowledge low once since its reset.
+     - Murphi fault 3 of the register run, and ``+test=reg_reset``.
 
 The reviewers also recomputed, and found sound, the flit and bus widths, the
 pin counts per edge, the macro organisation and capacity, the latencies of 7

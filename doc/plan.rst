@@ -248,7 +248,31 @@ locally. The short loop and the oldest-eligible response inputs are both
 needed to keep the margin, and the buffer depth is confirmed with the
 reference model before the switch RTL is fixed.
 
-The reference model gives the workload figure for each buffer depth:
+The reference model (``model/noc_model.py --table``, seed 1, a window of
+20,000 cycles after 2,000, channels that answer after 20 cycles) gives the
+workload figure in read beats per port per cycle for each buffer depth:
+
+=====  ===========  ========  ========  ========  ===========  ===========
+Depth  Oldest       FIFO,     FIFO,     FIFO,     Oldest       Oldest
+       eligible,    4-cycle   5-cycle   6-cycle   eligible,    eligible,
+       4-cycle      loop      loop      loop      5-cycle      6-cycle
+       loop                                       loop         loop
+=====  ===========  ========  ========  ========  ===========  ===========
+2      0.322        0.306     0.252     0.217     0.273        0.234
+3      0.438        0.411     0.363     0.318     0.395        0.353
+4      0.479        0.456     0.430     0.392     0.459        0.435
+=====  ===========  ========  ========  ========  ===========  ===========
+
+The design point (three entries, oldest-eligible response inputs, a
+four-cycle loop) clears 0.4 by about 9%, and two entries fall short whatever
+the inputs do. The first-in first-out figures come out about 0.02 below the
+ones quoted above, with the same trend. Note that the figure also depends on
+the channel latency, because a landing slot is held from issue until both
+beats have left the adapter, so 32 slots bound the reads in flight per
+channel. At three entries the model gives 0.407 with channels that answer
+after 100 cycles and 0.387 after 120 cycles, so the 0.4 goal holds for
+channel latencies up to about 100 cycles. The bench's workload uses
+channels that answer after about 20 cycles.
 
 
 Memories
