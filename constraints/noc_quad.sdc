@@ -88,8 +88,8 @@ set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Partition number
-# part_id is tied at the top to the partition's place and never switches. It is
-# bounded to one period instead of given an input delay, so that the route
-# arithmetic is not loaded with an arrival that never happens.
-set_max_delay 833 -ignore_clock_latency -from [get_ports part_id*]
-set_false_path -hold -from [get_ports part_id*]
+# part_id is tied at the top to the partition's place and never switches. It
+# takes the configuration bus's budget, so that every register it reaches is
+# timed from a clocked arrival.
+set_input_delay {*}$outside -max 400 [get_ports part_id*]
+set_input_delay {*}$outside -min 0 [get_ports part_id*]

@@ -23,18 +23,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port but part_id
+# Every port
 # The top allows 3 ns outside its own pins, and up to 1 ns more reaches the
 # farthest partition, so every partition port takes 4 ns each way.
-set inputs [get_ports -filter "direction == input" {l2_* ch_* peer* cfg_* rst_n scan_in*}]
+set inputs [get_ports -filter "direction == input" {l2_* ch_* peer* cfg_* rst_n scan_in* part_id*}]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# Partition number
-# part_id is tied at the top to the partition's place and never switches, so it
-# keeps the same bound as in the functional mode.
-set_max_delay 833 -ignore_clock_latency -from [get_ports part_id*]
-set_false_path -hold -from [get_ports part_id*]

@@ -15,10 +15,6 @@ sdc = ["constraints/noc_quad.sdc"]
 name = "shift"
 sdc = ["constraints/noc_quad_shift.sdc"]
 
-# The bound on part_id, as at the top
-[timing]
-max_delay_ns = 0.833
-
 # Port budgets, what the top leaves of each period
 # Cross-link credits and every port not named below
 [[timing.port]]

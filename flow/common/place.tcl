@@ -1,0 +1,32 @@
+# Placement stage: scan chains, repair, legalisation
+source flow/common/libs.tcl
+source flow/common/reports.tcl
+set out $::env(OUT_DIR)
+
+read_db $out/3_global.odb
+set_dont_use $repair_dont_use
+source $platform/setRC.tcl
+source flow/common/constraints.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Scan chains
+source flow/common/chains.tcl
+
+# Electrical and setup repair
+estimate_parasitics -placement
+repair_design -max_wire_length 80
+repair_timing -setup -repair_tns 100
+
+# Legalisation
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Reports
+# Clocks are ideal until the tree is built.
+estimate_parasitics -placement
+report_stage 3_place $out/reports
+write_db $out/3_place.odb
+write_sdc -no_timestamp $out/3_place.sdc

@@ -1,0 +1,92 @@
+# kenyaite_noc floorplan
+
+# Outline
+# Four partitions of 126.144 um in a row, with channels and end margins of
+# 9.936 um (23 x 0.432 um, so that the partitions keep their tracks and site
+# grid): 4 x 126.144 + 5 x 9.936 = 554.256 um. Above the 45.36 um south strip
+# of channel adapters the partitions take 126.144 um, and the north margin
+# 30.024 um, which gives 201.528 um.
+set core_margin 1.08
+set row_count [expr {int(($die_height - 2 * $core_margin) / 0.27)}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] \
+    [expr {$core_margin + $row_count * 0.27}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Partitions
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set quad_master [[ord::get_db] findMaster noc_quad]
+set quad_width [expr {[$quad_master getWidth] / double($dbu)}]
+set gap 9.936
+set strip 45.36
+for {set quad 0} {$quad < 4} {incr quad} {
+  set x [expr {$gap + $quad * ($quad_width + $gap)}]
+  place_macro -macro_name u_quad$quad -location [list $x $strip] -orientation R0 -exact
+}
+
+# Requester pins, north
+# Each top pin stands directly above the partition pin that it feeds.
+for {set quad 0} {$quad < 4} {incr quad} {
+  set inst [$block findInst u_quad$quad]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match l2_* $name]} {
+      continue
+    }
+    regexp {^(\w+)\[(\d+)\]$} $name -> bus bit
+    set width [dict get {l2_req_valid 1 l2_req_flit 72 l2_req_credit 1 l2_rsp_valid 1 l2_rsp_flit 140 l2_rsp_credit 1} $bus]
+    set top_name "$bus\[[expr {$bit + 4 * $width * $quad}]\]"
+    set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+    place_pin -pin_name $top_name -layer M5 -pin_size {0.024 0.096} \
+      -location [list $x [expr {$die_height - 0.048}]]
+  }
+}
+
+# Landing macros
+# Each channel's pair sits in the south strip in a quarter of its
+# partition's width, which lies under the partition's pins for that channel,
+# with both pin edges facing the adapter logic between them. The hbm_
+# registers take the rows below.
+set macro_width 8.36
+set macro_height 28.0
+set pair_channel 11.88
+set pair_width [expr {2 * $macro_width + $pair_channel}]
+set macro_y [expr {$strip - 2.16 - $macro_height}]
+set macro_y [expr {$core_margin + floor(($macro_y - $core_margin) / 0.27) * 0.27}]
+set pair_spans {}
+foreach pair [macro_pairs] {
+  lassign $pair label low high from to
+  if {$low eq "NULL" || $high eq "NULL"} {
+    utl::error FLW 31 "no landing macro found in front of the partition pins of $label"
+  }
+  regexp {(\d+)$} $label -> number
+  set quad_x [expr {$gap + ($number / 4) * ($quad_width + $gap)}]
+  set centre [expr {$quad_x + ($number % 4 + 0.5) * $quad_width / 4}]
+  place_macro -macro_name [$low getName] -orientation MY \
+    -location [list [expr {$centre - $pair_channel / 2 - $macro_width}] $macro_y]
+  place_macro -macro_name [$high getName] -orientation R0 \
+    -location [list [expr {$centre + $pair_channel / 2}] $macro_y]
+  lappend pair_spans [expr {$centre - $pair_width / 2}] [expr {$centre + $pair_width / 2}]
+}
+
+# Channel pins, south
+# Each channel's pins run under its macro pair; clk and rst_n sit at the
+# centre of the edge, in the channel between u_quad1 and u_quad2.
+for {set channel 0} {$channel < 16} {incr channel} {
+  lassign [lrange $pair_spans [expr {2 * $channel}] [expr {2 * $channel + 1}]] from to
+  place_pin_row [channel_pins $channel] south M5 $from $to
+}
+set middle [expr {$die_width / 2}]
+place_pin_row {clk rst_n} south M5 [expr {$middle - 0.5}] [expr {$middle + 0.5}]
+
+# Register port and test pins, west
+# noc_regs sits at the west end of the strip, beside these pins.
+set names [list reg_clk reg_rst_n reg_req reg_write {*}[bus_bits reg_addr 10 0] {*}[bus_bits reg_wdata 32 0] \
+  reg_ack {*}[bus_bits reg_rdata 32 0] scan_en test_mode {*}[bus_bits scan_in 21 0] {*}[bus_bits scan_out 21 0]]
+place_pin_row $names west M4 [expr {$core_margin + 1.0}] [expr {$strip - 2.0}]
+
+# Taps and keep-outs
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_tag \
+  -endcap_master TAPCELL_ASAP7_75t_$primary_tag -halo_width_x 1.5 -halo_width_y 1.08
