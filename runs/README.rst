@@ -12,10 +12,15 @@ Run                         Stage         WNS (ps)  TNS (ps)    Hold    Overflow
 ==========================  ============  ========  ==========  ======  ========  =====  ========  ========
 Depth sizing (sizing.rst)   synthesis     n/a       n/a         n/a     n/a       n/a    n/a       1578932
 noc_quad first placement    placement     -59.7     -22,656     n/a     n/a       n/a    15,365    ahead of b43e411
-noc_quad placement          placement     -4.9      -5.1        n/a     n/a       n/a    15,365    f377277
-kenyaite_noc first place    placement     -288.4    -3,118,058  n/a     n/a       n/a    110,011   f377277
-kenyaite_noc placement      placement     -65.9     -550.0      n/a     n/a       n/a    110,011   f377277
+noc_quad placement          placement     -5.3      -64.0       n/a     n/a       n/a    15,365    ahead of 4638db3
+noc_quad placement, CI      placement     -3.8      -8.9        n/a     n/a       n/a    15,365    4638db3
+kenyaite_noc first place    placement     -288.4    -3,118,058  n/a     n/a       n/a    110,011   ahead of 4638db3
+kenyaite_noc placement      placement     -65.9     -550.0      n/a     n/a       n/a    110,011   ahead of 4638db3
 ==========================  ============  ========  ==========  ======  ========  =====  ========  ========
+
+"Ahead of" marks a run made with the flow files of the working tree before
+that commit took them in; the CI row is the same flow rebuilt from a clean
+clone of the commit.
 
 Records
 -------

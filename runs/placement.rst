@@ -25,18 +25,22 @@ alone took 113 ps of the 583 ps that the 250 ps budget leaves, and the
 oldest-eligible choice, the arbiter and the dequeue then followed in one
 cycle as the plan requires. The inputs now get a buffer at the pin, and the
 switch registers each input's head state, so that a late credit passes only
-about two gates before the arbiters. The last placement reads:
+about two gates before the arbiters. The placement that ``make ci`` rebuilt
+from a clean clone of commit 4638db3 reads:
 
 ===================  ==============  ==============
-Figure               First           Now
+Figure               First           4638db3
 ===================  ==============  ==============
-Worst slack          -59.7 ps        -5.3 ps
-Total slack          -22,656 ps      -64.0 ps
-Failing endpoints    many            31
-Cells placed         35,920          37,177
-Utilisation          56.4%           57.9%
+Worst slack          -59.7 ps        -3.8 ps
+Total slack          -22,656 ps      -8.9 ps
+Failing endpoints    not counted     5
+Cells placed         35,920          37,184
+Utilisation          56.4%           58.0%
 SLVT share           not reported    20.7%
 ===================  ==============  ==============
+
+Synthesis took 137 s, the floorplan 68 s, global placement 326 s and
+detailed placement with repair 79 s, on eight threads.
 
 The worst path is still a ``peer3_rsp_out_credit`` input through response
 stage 1 into its output register. A trial global route of this placement

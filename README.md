@@ -34,12 +34,13 @@ the run and the commit that gave it; the records in runs/ hold the details.
 | Workload in the reference model, 3 entries | >= 0.4 | 0.438 | `model/noc_model.py --table` | f377277 |
 | Mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 29 / 17 | `signoff run --only mutants` | e679f6d |
 | Mutants caught, partition | 26 of 30 / 14 of 20 | 28 / 19 | `signoff run --only mutants` | e679f6d |
-| Partition cells | about 30,000 | 34,009 synthesised | flow synthesis, FLIT_BUFFER_DEPTH 3 | 1578932 |
-| Top cells (own logic) | about 19,000 planned, 57,000 allowed | 66,946 synthesised, 53,154 without buffers and ties | flow synthesis | see runs/placement.rst |
-| Partition placed slack | >= -42 ps | -4.9 ps | `make quad` | see runs/placement.rst |
-| Top placed slack | >= -42 ps | -65.9 ps | `make top` | see runs/placement.rst |
-| Partition utilisation | 56% | 57.9% of the core (126.144 x 126.144 um) | `make check-floorplan` | see runs/placement.rst |
-| SLVT share, partition / top | <= 28% of cells | 20.7% / 10.3% | placed databases | see runs/placement.rst |
+| Partition cells | about 30,000 | 34,009 synthesised (FLIT_BUFFER_DEPTH 3), 37,184 placed | `make ci`, clean clone | 4638db3 |
+| Top cells (own logic) | about 19,000 planned, 57,000 allowed | 66,946 synthesised, 53,154 without buffers and ties | `make top` synthesis | flow ahead of 4638db3 |
+| Partition placed slack | >= -42 ps | -3.8 ps (TNS -8.9 ps) | `make ci`, clean clone | 4638db3 |
+| Top placed slack | >= -42 ps | -65.9 ps | `make top`, runs/placement.rst | flow ahead of 4638db3 |
+| Partition utilisation | 56% | 58.0% of the core (126.144 x 126.144 um) | `make ci`, clean clone | 4638db3 |
+| SLVT share, partition | <= 28% of cells | 20.7% | `make ci`, clean clone | 4638db3 |
+| SLVT share, top | <= 28% of cells | 10.3% | `make top`, runs/placement.rst | flow ahead of 4638db3 |
 | Insertion delay, skew through the hierarchy | <= 595 ps, <= 100 ps | not run (no clock tree yet) | | |
 | Static IR drop per level | <= 1.5% | not run | | |
 | Routing, DRC, LVS | clean | not run | | |
