@@ -442,27 +442,46 @@ the west and east ends, and a 30 um margin along the north edge. Each top
 ``l2_`` pin is directly above its partition pin. The north margin holds the
 ``l2_`` port buffers and is also the route of the late change.
 
-The link registers sit in the channels between partitions. A link's
-credit binds harder than its flits: on the way back it has 300 ps from the
-receiving partition to the link register and 250 ps on to the sender, 550 ps
-in all, against 900 ps for a flit. Each link stage therefore goes to the
-channel nearest the point 250/550 of the way from the sender's pins to the
-receiver's. For the wrapping link from ``u_quad3`` to ``u_quad0``, whose pins
-are 534 um apart, that point is 243 um from the sender, in the channel
-between ``u_quad1`` and ``u_quad2``. The floorplan script places each stage
-this way, by a placement region over its channel, which gives:
+The link registers sit in the channels between partitions. Each register
+goes to the channel nearest its balance point, the point that splits the
+distance between its source and destination pins in proportion to the time
+each leg has. A leg into the register has the period less the source's
+output budget, the 25 ps uncertainty and 20 ps of setup; a leg out of it has
+the destination's input budget less 90 ps for the clock to output and the
+first driver:
+
+==========  ==========  ==========  ===================================
+Registers   Leg in      Leg out     Balance point
+==========  ==========  ==========  ===================================
+Flits       288 ps      310 ps      0.48 of the way from the sender
+Credits     488 ps      160 ps      0.75 of the way from the receiver
+==========  ==========  ==========  ===================================
+
+A credit's register therefore stands near the sender, and on a long link it
+goes to a different channel from the link's flits. For the wrapping link
+from ``u_quad3`` to ``u_quad0``, whose pins are 534 um apart, the flits
+stand in the channel between ``u_quad1`` and ``u_quad2`` and the credits in
+the channel between ``u_quad2`` and ``u_quad3``, 131 um from the sender.
+(An earlier rule put the whole stage 250/550 of the way from the sender, in
+the middle channel: the credit then crossed 267 um in its 250 ps and missed
+by 94.6 ps after placement, see the placement record.) The floorplan script
+places each register this way, by a placement region over its channel,
+which gives:
 
 =================  ==========================================================
 Channel            Link registers (``u_link_P_K``, from quad ``P`` slot ``K``)
 =================  ==========================================================
-quad 0 to quad 1   ``u_link_0_1``, ``u_link_0_2``, ``u_link_1_3``
-quad 1 to quad 2   ``u_link_0_3``, ``u_link_1_1``, ``u_link_1_2``,
-                   ``u_link_2_2``, ``u_link_2_3``, ``u_link_3_1``
-quad 2 to quad 3   ``u_link_2_1``, ``u_link_3_2``, ``u_link_3_3``
+quad 0 to quad 1   flits and credits of ``u_link_0_1``, ``u_link_0_2``,
+                   ``u_link_1_3``; credits of ``u_link_0_3``
+quad 1 to quad 2   flits and credits of ``u_link_1_1``, ``u_link_1_2``,
+                   ``u_link_2_2``, ``u_link_2_3``; flits of ``u_link_0_3``,
+                   ``u_link_3_1``
+quad 2 to quad 3   flits and credits of ``u_link_2_1``, ``u_link_3_2``,
+                   ``u_link_3_3``; credits of ``u_link_3_1``
 =================  ==========================================================
 
-The middle channel holds six stages, about 540 um2 of cells in the 1,076 um2
-of its region, which runs up through the north margin.
+The middle channel holds six stages' flits, about 540 um2 of cells in the
+1,076 um2 of its region, which runs up through the north margin.
 
 The cross links run over the partitions on M6 and M7 and may use their full
 height.
@@ -667,6 +686,23 @@ above the leaf of its nearest flop, so it is clocked a little ahead of the
 flops that write it. Its inputs want 50 ps of hold and have about 400 ps of
 setup to spare, and its outputs gain the same amount, so the early clock
 saves hold buffers at no cost.
+
+The partitions are not left to the tree builder either. Given them, it put
+them on a macro tree and delayed the whole register tree to their internal
+insertion: the top's flops came out 0.8 to 1.3 ns after the clock port and
+the partitions' pins 0.55 to 0.69 ns after it (clock tree trial on the
+placed top of 39eded5). The flow takes the partitions off the clock before
+the tree and, once the top's tree stands, gives each partition's clock pin
+a chain of its own from the clock port: repeaters about every 80 um along
+the strip and up to the pin, then delay buffers at the root end until the
+pin's arrival plus the partition's internal insertion (the mean of the
+clock tree paths in its slow view, 275.6 ps) is within 12 ps of the mean
+arrival at the top's flops (``flow/kenyaite_noc/clock.tcl``). The top's
+own tree still comes out far over the trunk budget: in that trial its
+18,963 flops on ``clk`` had a mean arrival of 799 ps at the slow corner,
+because the tree builder puts the 611 clock gates of the adapters on a
+tree of their own and delays the register tree by about 250 ps to match
+them.
 
 The late change keeps both trees frozen, and its insertion delay at every
 sink must stay within 5 ps of the base.

@@ -57,10 +57,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Hardened blocks' clock pins
+# Given the partitions, the tree builder puts them on a macro tree and delays
+# the whole register tree to their internal insertion: at the top the flops
+# came out 0.8 to 1.3 ns after the clock port and the partitions' pins 0.55
+# to 0.69 ns after it. The blocks come off the clock
+# here, and the level's attach_block_clocks gives them drivers of their own
+# once the register tree stands (see the level's clock.tcl).
+set block_clock_iterms {}
+if {![info exists block_clock_masters]} {
+  set block_clock_masters {}
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $block_clock_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set iterm [$inst findITerm $block_clock_pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 72 "block [$inst getName] has no clock pin $block_clock_pin on a net"
+  }
+  lappend block_clock_iterms [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+
 # Tree
 estimate_parasitics -placement
 clock_tree_synthesis {*}$cts_options
 set_propagated_clock [all_clocks]
+if {[llength $block_clock_iterms] > 0} {
+  estimate_parasitics -placement
+  attach_block_clocks $block_clock_iterms
+}
 
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set index 0

@@ -33,6 +33,11 @@ foreach region [$block getRegions] {
 # Legalisation
 detailed_placement {*}$legalise_options
 optimize_mirroring
+if {[info exists place_repair_after_legalise] && $place_repair_after_legalise} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100
+  detailed_placement {*}$legalise_options
+}
 check_placement -verbose
 global_connect
 

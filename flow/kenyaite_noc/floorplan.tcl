@@ -30,33 +30,59 @@ for {set quad 0} {$quad < 4} {incr quad} {
 
 # Cross-link stages
 # The placer left the registers of the longest links near one end, so a
-# wrapping link crossed three partitions in one cycle. Each link stage is
-# held to the channel between partitions nearest its balance point. Its
-# credits leave the top 300 ps on the way back from the receiving partition
-# and 250 ps on to the sender, which binds harder than the flits' 500 and
-# 400 ps, so that point lies 250/550 of the way from the sender.
+# wrapping link crossed three partitions in one cycle. Each link register is
+# held to the channel between partitions nearest its balance point, the
+# point that splits the distance between its source and destination pins in
+# proportion to the time that each leg has. A leg into the register has the
+# period less the source's output budget, the uncertainty and 20 ps of
+# setup; a leg out of it has the destination's input budget less 90 ps for
+# the clock to output and the first driver. Flits: 288 ps in (sender's
+# 500 ps) and 310 ps out (receiver's 400 ps), so the point lies 0.48 of
+# the way from the sender. Credits: 488 ps in (receiver's 300 ps) and 160 ps
+# out (sender's 250 ps), so the point lies 0.75 of the way from the
+# receiver, that is near the sender. A link's flits and its credits
+# therefore go to different channels where the link is long.
 proc pin_x {quad pin} {
   set block [ord::get_db_block]
   set bbox [[[$block findInst u_quad$quad] findITerm $pin] getBBox]
   return [expr {[$bbox xCenter] / double([$block getDbUnitsPerMicron])}]
 }
+proc leg_fraction {source_output_budget destination_input_budget} {
+  set leg_in [expr {833.0 - $source_output_budget - 25.0 - 20.0}]
+  set leg_out [expr {$destination_input_budget - 90.0}]
+  return [expr {$leg_in / ($leg_in + $leg_out)}]
+}
+proc nearest_channel {x} {
+  global quad_width partition_gap
+  set best ""
+  for {set channel 0} {$channel < 5} {incr channel} {
+    set distance [expr {abs($channel * ($quad_width + $partition_gap) + $partition_gap / 2 - $x)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $channel
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set flit_fraction [leg_fraction 500.0 400.0]
+set credit_fraction [leg_fraction 300.0 250.0]
 set tap_halo 1.5
+# channel -> list of {link pattern} pairs; the credit pattern names the two
+# credit registers, the flit pattern every other cell of the stage
 set channel_links [dict create]
 for {set quad 0} {$quad < 4} {incr quad} {
   for {set slot 1} {$slot < 4} {incr slot} {
     set target [expr {($quad + $slot) % 4}]
     set sender [pin_x $quad peer${slot}_req_out_valid]
     set receiver [pin_x $target peer[expr {4 - $slot}]_req_in_valid]
-    set balance [expr {$sender + ($receiver - $sender) * 250.0 / 550.0}]
-    set best ""
-    for {set channel 0} {$channel < 5} {incr channel} {
-      set distance [expr {abs($channel * ($quad_width + $partition_gap) + $partition_gap / 2 - $balance)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $channel
-        set best_distance $distance
-      }
-    }
-    dict lappend channel_links $best u_link_${quad}_$slot
+    set flit_point [expr {$sender + ($receiver - $sender) * $flit_fraction}]
+    set credit_source [pin_x $target peer[expr {4 - $slot}]_req_in_credit]
+    set credit_destination [pin_x $quad peer${slot}_req_out_credit]
+    set credit_point [expr {$credit_source + ($credit_destination - $credit_source) * $credit_fraction}]
+    set name u_link_${quad}_$slot
+    dict lappend channel_links [nearest_channel $flit_point] [list $name flits]
+    dict lappend channel_links [nearest_channel $credit_point] [list $name credits]
+    utl::info FLW 34 [format "%s: flits at %.1f um, credits at %.1f um" $name $flit_point $credit_point]
   }
 }
 
@@ -71,18 +97,25 @@ dict for {channel links} $channel_links {
   odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($strip * $dbu)}] \
     [expr {round($right * $dbu)}] [expr {round($region_top * $dbu)}]
   set group [odb::dbGroup_create $region group_channel_$channel]
-  foreach name $links {
+  foreach entry $links {
+    lassign $entry name part
     set members 0
     foreach inst [$block getInsts] {
-      if {[string match $name/* [$inst getName]]} {
-        $group addInst $inst
-        incr members
+      set inst_name [$inst getName]
+      if {![string match $name/* $inst_name]} {
+        continue
       }
+      set credit [string match *_credit_out_reg $inst_name]
+      if {($part eq "credits") != $credit} {
+        continue
+      }
+      $group addInst $inst
+      incr members
     }
     if {$members == 0} {
-      utl::error FLW 32 "no cells found for link stage $name"
+      utl::error FLW 32 "no cells found for the $part of link stage $name"
     }
-    utl::info FLW 33 "$name: $members cells in the channel at [format %.1f $left] um"
+    utl::info FLW 33 "$name $part: $members cells in the channel at [format %.1f $left] um"
   }
 }
 

@@ -9,7 +9,11 @@ set_global_routing_layer_adjustment M4-M5 0.15
 # carry no cell pins, so they keep little room.
 set_global_routing_layer_adjustment M6-M7 0.05
 
+# Overflow that the global router cannot clear goes on to the detailed
+# router, so that the first full pass shows every class of violation.
 set route_iterations 50
-set route_options {}
+set route_options {-allow_congestion}
 
-set route_end_iteration 64
+# The detailed router stops after at most twenty passes; what is left
+# stands in the sign-off run.
+set route_end_iteration 19

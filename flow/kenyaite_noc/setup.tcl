@@ -21,6 +21,8 @@ set clock_gate_min_flops 4
 # Chains 0 to 15 run inside the partitions; the top stitches its own flops.
 set scan_exclude {*u_stage0 *u_stage1}
 set scan_chains {clk {16 17 18 19} reg_clk {20}}
+# Scan port paths in the flow, see constraints.tcl
+set scan_port_cycles 7
 
 # Floorplan
 set partition_gap 9.936
@@ -42,6 +44,10 @@ set place_density 0.65
 # legalisation may have to move a cell further along a channel than the
 # default 100 rows.
 set legalise_options {-max_displacement {500 600}}
+# Legalisation moved link and repair cells by up to 66 um and took the
+# worst slack from -36.5 ps after repair to -94.6 ps, so repair runs once
+# more on the legal placement (place.tcl).
+set place_repair_after_legalise 1
 
 # Pin groups
 proc port_pins {port} {
