@@ -228,3 +228,29 @@ commit 39eded5), the same floorplan placed at -94.6 ps (TNS -393.1 ps,
 against the partition's own input paths instead of its 250 ps budget. The
 clock tree stage that followed was stopped in hold repair, which began at
 -476.3 ps on scan inputs in the adapters.
+
+Link registers by their own balance points
+------------------------------------------
+
+The -94.6 ps path above is the credit of the wrapping link: its register
+stood in the middle channel, 267 um from the sender's pins, with 250 ps to
+reach them. The 250/550 rule behind that placement counted the credit's
+budgets only and left out the clock to output and setup that each leg
+pays. Counting them, a leg into a register has the period less the source's
+output budget, 25 ps of uncertainty and 20 ps of setup, and a leg out of it
+has the destination's input budget less 90 ps for the clock to output and
+the first driver: 288 and 310 ps for flits, 488 and 160 ps for credits. The
+floorplan script (commit 3ab7220) now puts each register in the channel
+nearest the point that splits its pins' distance in that proportion, so the
+credits of the three longest links go to another channel than their flits.
+The same commit repairs once more after legalisation, which had moved link
+and repair cells by up to 66 um and taken the repair's -36.5 ps to
+-94.6 ps, and gives the scan ports of the top seven cycles in the flow.
+
+``make build/kenyaite_noc/3_place.odb`` at 3ab7220 (routed partition's
+views) placed at -108.7 ps, TNS -221.0 ps, with 4 failing endpoints against
+21. The three worst are still credits: only the credit registers had been
+held to their channel, and each one's output inverter, which drives the
+link's output, stayed with the flits, so ``u_link_3_1``'s credit ran from
+the channel at 410 um to the inverter at 280 um and back to the east edge
+of ``u_quad3``.

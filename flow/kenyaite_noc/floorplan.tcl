@@ -64,6 +64,43 @@ proc nearest_channel {x} {
   }
   return $best
 }
+# A link stage's credit cells: its two credit registers, the cell that
+# drives each one's D (the reset gate) and the cells that its output drives
+# inside the stage (the inverter after QN), so that the credit's whole path
+# stays in its channel
+proc link_credit_cells {name} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match $name/*_credit_out_reg [$inst getName]]} {
+      continue
+    }
+    dict set cells [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "D"} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match $name/* [[$driver getInst] getName]]} {
+          dict set cells [[$driver getInst] getName] 1
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [string match $name/* [[$load getInst] getName]]} {
+            dict set cells [[$load getInst] getName] 1
+          }
+        }
+      }
+    }
+  }
+  if {[dict size $cells] == 0} {
+    utl::error FLW 35 "no credit registers found in link stage $name"
+  }
+  return $cells
+}
 set flit_fraction [leg_fraction 500.0 400.0]
 set credit_fraction [leg_fraction 300.0 250.0]
 set tap_halo 1.5
@@ -99,14 +136,14 @@ dict for {channel links} $channel_links {
   set group [odb::dbGroup_create $region group_channel_$channel]
   foreach entry $links {
     lassign $entry name part
+    set credit_cells [link_credit_cells $name]
     set members 0
     foreach inst [$block getInsts] {
       set inst_name [$inst getName]
       if {![string match $name/* $inst_name]} {
         continue
       }
-      set credit [string match *_credit_out_reg $inst_name]
-      if {($part eq "credits") != $credit} {
+      if {($part eq "credits") != [dict exists $credit_cells $inst_name]} {
         continue
       }
       $group addInst $inst
