@@ -33,6 +33,10 @@ kenyaite_noc, link regions      placement     -143.6    -1,597.5    n/a         
 kenyaite_noc, regions and RTL   placement     -114.2    -624.9      n/a           2,083     n/a     110,011   76d7447
 kenyaite_noc, strip 56.16 um    placement     -75.9     -203.0      n/a           1,216     n/a     115,973   adddedf
 kenyaite_noc, strip and region  placement     -263.7    -22,881.9   n/a           n/a       n/a     115,973   trial on adddedf
+kenyaite_noc, routed views      placement     -94.6     -393.1      n/a           n/a       n/a     115,973   39eded5
+kenyaite_noc, credit registers  placement     -108.7    -221.0      n/a           n/a       n/a     115,973   3ab7220
+kenyaite_noc, credit paths      placement     -14.2     -14.2       n/a           n/a       n/a     115,973   915268a
+kenyaite_noc clock tree         clock tree    -250.5    -14,212.0   -152.4        n/a       n/a     115,973   3ab7220
 ==============================  ============  ========  ==========  ============  ========  ======  ========  ========
 
 The partition's placement overflow (45 gcells) and the top's (2,083 and

@@ -254,3 +254,24 @@ held to their channel, and each one's output inverter, which drives the
 link's output, stayed with the flits, so ``u_link_3_1``'s credit ran from
 the channel at 410 um to the inverter at 280 um and back to the east edge
 of ``u_quad3``.
+
+Commit 915268a holds each link's whole credit path in the credit's channel:
+the two credit registers, the reset gate in front of each and the inverter
+after its QN. The stage scripts of that commit, run at six threads (``make
+THREADS=6 build/kenyaite_noc/3_place.odb``), placed the top at -14.2 ps,
+TNS -14.2 ps, with one failing endpoint, 78,457 cells and 12.7% SLVT; the
+second repair after legalisation took it from -31.9 ps to -11.8 ps, and
+that legalisation moved cells by 0.5 um at most. The one miss is the
+wrapping link's credit from ``u_quad3`` into ``u_link_0_3``, whose
+partition view gives the credit 439.5 ps from the clock pin with ideal
+clocks. Both levels now place within the -42 ps goal (the partition at
+-3.8 ps, above).
+
+==================================  ==========  ==========  ==========
+Top placement                       39eded5     3ab7220     915268a
+==================================  ==========  ==========  ==========
+Worst slack                         -94.6 ps    -108.7 ps   -14.2 ps
+Total slack                         -393.1 ps   -221.0 ps   -14.2 ps
+Failing endpoints                   21          4           1
+Cells                               78,476      78,926      78,457
+==================================  ==========  ==========  ==========

@@ -47,9 +47,9 @@ just before that commit took them in.
 | Partition sign-off, setup and hold | no negative slack | setup -74.3 ps (806 endpoints, func, SS); hold -36.0 ps at SS and -31.6 ps at FF on `l2_req_flit` inputs, open | `make signoff-quad`, runs/signoff.rst | 0f15114 |
 | Partition sign-off, slew | within the library limit | 245 pins over 0.32 ns at SS (worst 0.468 ns), open | same run | 0f15114 |
 | Partition sign-off, LVS | no short or open | 718 shorts from the router's violations, open | same run | 0f15114 |
-| Top cells (own logic) | about 19,000 planned, 57,000 allowed | 79,322 placed | `make QUAD_VIEWS=place top` | adddedf |
-| Top placed slack | >= -42 ps | -75.9 ps (TNS -203.0 ps), open | same run, runs/placement.rst | adddedf |
-| SLVT share, top | <= 28% of cells | 12.5% | same run | adddedf |
+| Top cells (own logic) | about 19,000 planned, 57,000 allowed | 78,457 placed, open | `make THREADS=6 build/kenyaite_noc/3_place.odb` | 915268a |
+| Top placed slack | >= -42 ps | -14.2 ps (TNS -14.2 ps, one endpoint) with the routed partition's views | same run, runs/placement.rst | 915268a |
+| SLVT share, top | <= 28% of cells | 12.7% | same run | 915268a |
 | Top trial global route | no overflow | 1,216 gcells over capacity at a flat 0.25 adjustment (719 horizontal over the partitions) | same run | adddedf |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition on its routed database; 21 of 21 at the top on the placed databases | `scripts/scan_shift.sh noc_quad --db build/noc_quad/6_final.odb`; `make scan-shift-top` | 0f15114; ahead of 481a558 |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | 296.4 to 398.5 ps (102.1 ps) at SS and 160.2 to 233.9 ps (73.7 ps) at FF, routed and extracted, open | `scripts/clock_insertion.tcl` (`make flat-quad`), runs/flat_timing.rst | 0f15114 |
