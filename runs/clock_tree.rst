@@ -141,3 +141,62 @@ database at 32.4 mm and was not taken. The global route that followed
 against -55.3 ps on the earlier tree; its worst paths run from the
 ``peer*_rsp_out_credit`` and ``part_id`` inputs into flops of the response
 switch that the tree clocks 58 ps before the mean arrival (finding P3).
+
+Top clock tree
+--------------
+
+The first clock tree of the top (``make build/kenyaite_noc/4_cts.odb`` on
+the placement of commit 39eded5, routed partition's views) was stopped in
+hold repair. A trial of the tree alone on the same placement (the stage's
+script up to its repair, arrival at every flop's clock pin at the slow
+corner) showed why: the tree builder put the four partitions and the
+adapters' 611 clock gates on a macro tree, and delayed the register tree to
+their insertion with 263 delay buffers. The top's flops came out between
+0.8 and 1.3 ns after the clock port and the partitions' clock pins 0.55 to
+0.69 ns after it, and hold began at -542 ps on scan inputs in adapter 15,
+whose flops on a late register-tree branch sat 590 ps after flops behind a
+clock gate.
+
+Commit 3ab7220 takes the partitions off the clock before the tree and, once
+the tree stands, gives each partition's clock pin a chain of its own from
+the clock port (``attach_block_clocks`` in ``flow/kenyaite_noc/clock.tcl``):
+repeaters about every 80 um, then delay buffers at the root end until the
+pin's arrival plus the partition's insertion in its slow view (275.6 ps,
+the mean of its clock tree paths) is within 12 ps of the mean arrival at
+the top's flops. Two other trials on the same placement were not kept:
+
+====================================  =========================  =============
+Trial (tree alone, slow corner)       Top flops on clk           Hold WNS
+====================================  =========================  =============
+Partitions on the tree builder        0.8 to 1.3 ns              -542 ps
+Partitions off, default options       725 to 1,025 ps, mean 799  -332 ps
+Partitions off, -no_insertion_delay   525 to 975 ps, mean 629    -358 ps
+Same, gates moved up their branches   550 to 900 ps              -185 to -225 ps
+====================================  =========================  =============
+
+With ``-no_insertion_delay`` the ungated flops came out within about 50 ps
+of each other, but each gate's flops came out late by their own subtree.
+Moving each gate's clock input up its branch, behind a tap buffer, pulled
+the gated flops in but loaded the upper branches, which moved the ungated
+flops later; it was dropped. The default options stay, and the partitions'
+chains take their target from the mean.
+
+The clock tree stage at 3ab7220 (``make build/kenyaite_noc/4_cts.odb``,
+eight threads, on that commit's placement) then ran to the end:
+
+* 18,963 flops on ``clk`` with a mean arrival of 822.6 ps; the four
+  partition pins at 545.9 to 561.3 ps after 10 to 14 delay buffers each.
+  After repair the flops' arrivals run from 700 to 1,050 ps, most of them
+  between 775 and 900 ps.
+* Setup repair: -248.5 ps to -240.5 ps; hold repair found 11,399 endpoints,
+  added 6,287 buffers (+1.7% area) and stopped at -140.1 ps (RSZ-0064).
+* The stage's report: setup -250.5 ps (356 endpoints), hold -152.4 ps
+  (1,195 endpoints), 98,389 cells, 75.0% of the free core.
+
+The setup misses are clock gate enables (``u_request_gate`` of adapters 0,
+6, 13 and 15, -250.5 ps), whose gates the tree clocks about 300 ps before
+the flops that drive their enables, ``pick_beat_q`` in adapters 0 and 15
+(-226 ps), and the credits that the placement of that commit left split
+(runs/placement.rst). The hold misses are scan inputs in adapters 0, 2,
+6, 10, 13 and 15 between flops on different branches. Insertion at the top
+is far over the plan's 250 ps trunk and 595 ps limit.

@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment M6-M7 0.05
 set route_iterations 50
 set route_options {-allow_congestion}
 
-# The detailed router stops after at most twenty passes; what is left
-# stands in the sign-off run.
-set route_end_iteration 19
+# The detailed router stops after five passes (iterations 0 to 4), so that
+# the first full pass of the top reaches sign-off in a few hours; what is
+# left stands in the sign-off run.
+set route_end_iteration 4
