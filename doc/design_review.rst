@@ -8,7 +8,7 @@ worked concrete cases through it step by step, recomputed its budgets, and
 reported only faults that they could show with a failing case. The plan was
 fixed for every finding, and no requirement was eased. Later changes to the
 architecture get the same review. Findings R1 to R9 come from the review of
-the first plan, and S1 and S2 from the review of the revised plan. P1 to P3
+the first plan, and S1 and S2 from the review of the revised plan. P1 to P5
 came from the physical runs.
 
 .. list-table::
@@ -164,11 +164,16 @@ came from the physical runs.
        ``u_quad0`` to ``u_quad3`` crossed three partitions in one cycle and
        missed by 110 ps.
      - serious
-     - Each link stage is held during global placement to the channel
-       nearest the point 250/550 of the way from sender to receiver, which
-       balances the credit's two legs, as the plan describes under the
+     - Each link register is held during global placement to the channel
+       nearest its own balance point, which splits its pins' distance in
+       proportion to the time of each leg after clock to output and setup:
+       flits 0.48 of the way from the sender, credits 0.25. A credit's
+       register, reset gate and output inverter go together. (The first
+       rule, one channel a stage at 250/550 of the way, left the wrapping
+       link's credit 94.6 ps short.) The plan describes it under the
        floorplan of the top.
-     - ``make top``, placed slack in runs/placement.rst.
+     - ``make THREADS=6 build/kenyaite_noc/3_place.odb`` at 915268a:
+       -14.2 ps, runs/placement.rst.
    * - P2
      - Found in the partition's clock tree. The tree builder gave the
        register files a macro tree of their own, and hung on a flop's leaf
@@ -189,6 +194,30 @@ came from the physical runs.
        tree, which cut the delay cells to 2,814. The spread itself and the
        input hold misses remain; the gated branches must be balanced
        against the free ones more finely than the tree builder does.
+     - runs/clock_tree.rst and signoff/pending.
+   * - P4
+     - Found in the top's clock tree. The tree builder put the four
+       partitions on a macro tree and delayed the whole register tree to
+       their internal insertion: the top's flops came out 0.8 to 1.3 ns
+       after the clock port, and hold began at -542 ps.
+     - serious
+     - The partitions come off the clock before the tree; each partition's
+       pin then gets a chain from the port whose delay buffers bring pin
+       arrival plus the view's insertion to the mean arrival of the top's
+       flops (within 14 ps at 3ab7220 and 915268a).
+     - ``make build/kenyaite_noc/4_cts.odb``, runs/clock_tree.rst.
+   * - P5
+     - Found in the top's clock tree. The tree builder clocks the
+       adapters' 611 clock gates on a tree of their own and the register
+       tree about 250 ps later through delay buffers, so the top's flops
+       spread from 700 to 1,050 ps, insertion is far over the 595 ps
+       limit, the gates' enables miss setup by up to 250 ps, and 6,287 hold
+       buffers leave scan inputs 140 ps short.
+     - serious
+     - Open. Without the gates' insertion delay the gated flops came out
+       late instead; moving the gates up their branches loaded the upper
+       levels (runs/clock_tree.rst). The gates need a trunk of their own
+       or fewer, larger gates in the adapters.
      - runs/clock_tree.rst and signoff/pending.
 
 The reviewers also recomputed, and found sound, the flit and bus widths, the

@@ -10,11 +10,13 @@ set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.05
 
 # Overflow that the global router cannot clear goes on to the detailed
-# router, so that the first full pass shows every class of violation.
-set route_iterations 50
+# router, so that the first full pass shows every class of violation. Its
+# extra rounds took 1.2 minutes each on the top (the clock tree of 915268a)
+# and ten of them had not cleared the overflow, so it stops after ten.
+set route_iterations 10
 set route_options {-allow_congestion}
 
-# The detailed router stops after five passes (iterations 0 to 4), so that
+# The detailed router stops after three passes (iterations 0 to 2), so that
 # the first full pass of the top reaches sign-off in a few hours; what is
 # left stands in the sign-off run.
-set route_end_iteration 4
+set route_end_iteration 2
