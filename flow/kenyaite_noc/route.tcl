@@ -16,6 +16,16 @@ set_global_routing_layer_adjustment M6-M7 0.05
 set route_iterations 10
 set route_options {-allow_congestion}
 
+# The clock tree's non-default rules (double spacing on the upper levels of
+# 4,559 clock nets) made the global router start its extra rounds again
+# each time it gave one of them up (GRT-0273), ten rounds a net. The top's
+# clock nets route with the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # The detailed router stops after three passes (iterations 0 to 2), so that
 # the first full pass of the top reaches sign-off in a few hours; what is
 # left stands in the sign-off run.
