@@ -26,7 +26,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The detailed router stops after three passes (iterations 0 to 2), so that
-# the first full pass of the top reaches sign-off in a few hours; what is
-# left stands in the sign-off run.
-set route_end_iteration 2
+# The detailed router stops after its first pass (iteration 0), so that the
+# first full pass of the top reaches a GDS and sign-off; what is left stands
+# in the sign-off run, and later passes continue from there.
+set route_end_iteration 0
