@@ -200,3 +200,12 @@ the flops that drive their enables, ``pick_beat_q`` in adapters 0 and 15
 (runs/placement.rst). The hold misses are scan inputs in adapters 0, 2,
 6, 10, 13 and 15 between flops on different branches. Insertion at the top
 is far over the plan's 250 ps trunk and 595 ps limit.
+
+On the placement of 915268a, the same stage (``make
+build/kenyaite_noc/4_cts.odb``) gave the top's flops a mean arrival of
+829.6 ps and the partition pins 549.0 to 568.0 ps. Setup repair went from
+-239.1 ps to -116.7 ps; hold repair found 11,148 endpoints, added 2,717
+buffers and stopped at -171.8 ps (RSZ-0064). The stage's report: setup
+-162.1 ps (339 endpoints, clock gate enables first), hold -217.2 ps (1,350
+endpoints, from slot flops behind gates into ungated flops of adapter 15),
+97,061 cells, 74.9% of the free core.

@@ -95,3 +95,30 @@ The final stage (212 s) extracted the routed database and read -71.7 ps of
 setup (TNS -13,964 ps) and -34.8 ps of hold, and the GDS stream (14 s) lost
 no cell or via. The stage keys of ``5_grt`` and ``5_route`` were refreshed
 by hand after comment-only edits of ``flow/noc_quad/route.tcl``.
+
+Top global route
+----------------
+
+The top's global route stage (``make build/kenyaite_noc/5_grt.odb`` on the
+clock tree of 915268a, adjustments of 0.3 on M2, 0.25 on M3, 0.15 on M4
+and M5 and 0.05 on M6 and M7) was first run with 50 extra rounds and
+stopped after ten of them (1.2 minutes each) had not cleared the overflow.
+With ten rounds it then gave up the non-default rule of a clock net
+(GRT-0273) and started its rounds again, and was stopped a second time.
+With the clock nets on the default rule (commit 0a6ce04), the router
+finished in 24 minutes with 402 gcells over capacity:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1104891        369844           33.47%             1 /  0 /  1
+   M3             1588664        702900           44.24%             0 /  2 / 50
+   M4             1346265        562409           41.78%             2 /  0 / 10
+   M5             1425984        619983           43.48%             0 /  2 / 53
+   M6             1877346        644808           34.35%             3 /  0 / 313
+   M7             2848076        594642           20.88%             0 /  3 / 87
+   Total         10191226       3494586           34.29%             6 /  7 / 514
+   [INFO FLW-0061] global route: 402 gcells over capacity
+
+Most of the overflow is horizontal on M6, the only horizontal layer over
+the partitions, where the cross links run.

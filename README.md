@@ -51,10 +51,12 @@ just before that commit took them in.
 | Top placed slack | >= -42 ps | -14.2 ps (TNS -14.2 ps, one endpoint) with the routed partition's views | same run, runs/placement.rst | 915268a |
 | SLVT share, top | <= 28% of cells | 12.7% | same run | 915268a |
 | Top trial global route | no overflow | 1,216 gcells over capacity at a flat 0.25 adjustment (719 horizontal over the partitions) | same run | adddedf |
+| Top clock tree | insertion <= 595 ps, skew <= 100 ps | top flops' mean arrival 829.6 ps (700 to 1,050 ps at 3ab7220), partition pins 549.0 to 568.0 ps; setup -162.1 ps, hold -217.2 ps after repair, open | `make build/kenyaite_noc/4_cts.odb`, runs/clock_tree.rst | 915268a |
+| Top global route | no overflow | 402 gcells over capacity (514 in all, 313 on M6) | `make build/kenyaite_noc/5_grt.odb`, runs/routing.rst | 0a6ce04 |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition on its routed database; 21 of 21 at the top on the placed databases | `scripts/scan_shift.sh noc_quad --db build/noc_quad/6_final.odb`; `make scan-shift-top` | 0f15114; ahead of 481a558 |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | 296.4 to 398.5 ps (102.1 ps) at SS and 160.2 to 233.9 ps (73.7 ps) at FF, routed and extracted, open | `scripts/clock_insertion.tcl` (`make flat-quad`), runs/flat_timing.rst | 0f15114 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
-| Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | partition alone: see the spread above; through the hierarchy not run (no top clock tree yet) | | |
+| Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | partition alone: see the spread above; top flops 700 to 1,050 ps after the clock tree stage (placement parasitics); through the hierarchy not run (no routed top yet), open | `make build/kenyaite_noc/4_cts.odb`, runs/clock_tree.rst | 3ab7220 |
 | Flat timing, partition | no negative slack | func: setup -74.6 ps, hold -35.8 ps (SS) and -31.8 ps (FF); shift: hold -31.2 ps (SS) and -26.2 ps (FF), open | `make flat-quad`, runs/flat_timing.rst | 0f15114 |
 | Flat timing across the hierarchy | no negative slack | not run (no routed top yet) | `make flat-top` | |
 | Static IR drop, partition | <= 1.5% | 5.33% on VDD, 5.12% on VSS, at a register file, open | `make signoff-quad`, runs/signoff.rst | 0f15114 |
@@ -70,19 +72,25 @@ reference model, the full RTL of both levels, the self-checking bench
 (twelve runs) with its coverage and mutation scores, the four-state reset
 simulation, the scan shift simulation of every chain at both levels,
 constraints of both levels in both modes, both levels placed at full size
-on designed floorplans, and the partition's clock tree and global route.
+on designed floorplans within the -42 ps placed-slack goal (partition
+-3.8 ps, top -14.2 ps), and the partition's clock tree and global route.
 The partition has been taken to a routed database and GDS by make, and the
 sign-off command has run on it in full (SIGNOFF FAIL, runs/signoff.rst).
+The top has a clock tree with its partitions on their own clock chains and
+a global route (402 gcells over capacity).
 
 Open: the partition's detailed route (21,754 violations after three
 passes) and what follows from it in sign-off (DRC, LVS shorts), its timing
 after routing (setup -74.3 ps, hold -36.0 ps), clock slew and port skew from
 the spread between gated and free branches (finding P3), slew after
-routing, and its IR drop; the top's placed slack (-75.9 ps against -42 ps),
-the top's M6 budget over the partitions, its clock tree, route, GDS and
-sign-off; flat timing through the hierarchy; the R4 run; and RTL freeze.
-Each known miss stands in [signoff/pending](signoff/pending) with its
-figure. Nothing is signed off yet.
+routing, and its IR drop; the top's cell count (78,457 placed against about
+19,000 planned, the adapters at about 3,800 cells each), its clock tree
+(insertion about 830 ps, clock gate enables up to 250 ps short and hold
+misses after repair, finding P5), its M6 budget over the partitions, its
+detailed route, GDS and sign-off; flat timing through the hierarchy; the R4
+run; and RTL freeze, which waits on the top's size. Each known miss stands
+in [signoff/pending](signoff/pending) with its figure. Nothing is signed
+off yet.
 
 ## Tools
 
