@@ -35,16 +35,27 @@ if {[file exists $out/reports/5_grt_congestion.rpt]} {
 utl::info FLW 61 "global route: $overflowed gcells over capacity"
 
 # Repair with routed parasitics
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement {*}$legalise_options
-global_route -end_incremental {*}$route_options -congestion_report_file $out/reports/5_grt_repair_congestion.rpt
+# Each repeater that repair adds reroutes its net at once. On a route with
+# overflow left, every such reroute recounts the overflow over the whole
+# grid, and at the top repair_design had not finished its first tenth in
+# 40 minutes. A level whose route.tcl sets grt_repair to 0 keeps the clock
+# tree stage's repair and goes straight on, and its antennas are left to
+# the detailed route stage's report.
+if {![info exists grt_repair] || $grt_repair} {
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement {*}$legalise_options
+  global_route -end_incremental {*}$route_options -congestion_report_file $out/reports/5_grt_repair_congestion.rpt
+}
 
 # Antennas
-repair_antennas -iterations 5 -ratio_margin 30
+# Diodes reroute their nets in the same way, so they wait for grt_repair too.
+if {![info exists grt_repair] || $grt_repair} {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 
 # Filler and decap in every row gap

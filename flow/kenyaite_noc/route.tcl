@@ -15,6 +15,10 @@ set_global_routing_layer_adjustment M6-M7 0.05
 # and ten of them had not cleared the overflow, so it stops after ten.
 set route_iterations 10
 set route_options {-allow_congestion}
+# No repair or antenna diodes with routed parasitics at the top while
+# overflow is left (see global_route.tcl); the clock tree stage's repair
+# stands.
+set grt_repair 0
 
 # The clock tree's non-default rules (double spacing on the upper levels of
 # 4,559 clock nets) made the global router start its extra rounds again
