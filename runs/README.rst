@@ -38,6 +38,7 @@ kenyaite_noc, credit registers  placement     -108.7    -221.0      n/a         
 kenyaite_noc, credit paths      placement     -14.2     -14.2       n/a           n/a       n/a     115,973   915268a
 kenyaite_noc clock tree         clock tree    -250.5    -14,212.0   -152.4        n/a       n/a     115,973   3ab7220
 kenyaite_noc clock tree         clock tree    -162.1    -11,147.2   -217.2        n/a       n/a     115,973   915268a
+kenyaite_noc global route       global route  -453.5    -121,605.7  -425.4        402       n/a     115,973   7d2a34e
 ==============================  ============  ========  ==========  ============  ========  ======  ========  ========
 
 The partition's placement overflow (45 gcells) and the top's (2,083 and

@@ -122,3 +122,38 @@ finished in 24 minutes with 402 gcells over capacity:
 
 Most of the overflow is horizontal on M6, the only horizontal layer over
 the partitions, where the cross links run.
+
+The stage's repair with the global route's parasitics then ran for 40
+minutes without finishing the first tenth of repair_design. A stack of the
+process showed why: each repeater reroutes its net at once
+(``repairNetWire``, ``makeRepeater``, ``ensureWireParasitic``,
+``updateDirtyRoutes``), and with overflow left each reroute recounts the
+overflow over the whole grid (``getOverflow2Dmaze``). From commit 7d2a34e
+a level can skip that repair and the antenna diodes (``grt_repair`` in its
+``route.tcl``); the top does, and keeps the clock tree stage's repair. The
+stage (``make build/kenyaite_noc/5_grt.odb`` at 7d2a34e) took 1,972 s, with
+the same 402 gcells over capacity, 143,164 filler cells, and read, with the
+global route's parasitics and no repair after the tree:
+
+==========================  ==============================
+Figure                      Top, global route (7d2a34e)
+==========================  ==============================
+Setup WNS / TNS             -453.5 ps / -121,605.7 ps
+Failing setup endpoints     1,964
+Hold WNS / TNS              -425.4 ps / -354,825.2 ps
+Failing hold endpoints      6,788
+==========================  ==============================
+
+Partition with cell padding (trial, not finished)
+-------------------------------------------------
+
+The partition's detailed route leaves most of its violations on M2 (end of
+line keep-out and shorts) where the response switch ``u_rsp1`` stands
+(13,149 of the 43,000 net mentions in the router's report). A trial with a
+padding of one site on each side of every cell, in global and detailed
+placement (copies of the stage scripts, outside the repository, on the
+partition's floorplan of 0f15114, four threads), reached a global route
+with 5 gcells over capacity, against none without padding; its repair with
+the global route's parasitics was still running after 90 minutes, for the
+reason above, and the trial was stopped before the detailed route. It
+decided nothing yet.
