@@ -154,6 +154,6 @@ padding of one site on each side of every cell, in global and detailed
 placement (copies of the stage scripts, outside the repository, on the
 partition's floorplan of 0f15114, four threads), reached a global route
 with 5 gcells over capacity, against none without padding; its repair with
-the global route's parasitics was still running after 90 minutes, for the
-reason above, and the trial was stopped before the detailed route. It
-decided nothing yet.
+the global route's parasitics was still running two hours later (its cause
+was not checked; the reroutes above are a likely one), and the trial was
+stopped before the detailed route. It decided nothing yet.
