@@ -39,6 +39,8 @@ kenyaite_noc, credit paths      placement     -14.2     -14.2       n/a         
 kenyaite_noc clock tree         clock tree    -250.5    -14,212.0   -152.4        n/a       n/a     115,973   3ab7220
 kenyaite_noc clock tree         clock tree    -162.1    -11,147.2   -217.2        n/a       n/a     115,973   915268a
 kenyaite_noc global route       global route  -453.5    -121,605.7  -425.4        402       n/a     115,973   7d2a34e
+kenyaite_noc detailed route     first pass    n/a       n/a         n/a           402       36,348  115,973   7d2a34e
+kenyaite_noc final, extracted   final         -567.2    -234,799.1  -592.7        402       36,348  115,973   7d2a34e
 ==============================  ============  ========  ==========  ============  ========  ======  ========  ========
 
 The partition's placement overflow (45 gcells) and the top's (2,083 and
@@ -68,6 +70,7 @@ Records
 Pictures: ``noc_quad_place.png`` and ``kenyaite_noc_place.png`` (cells grey,
 macros and partitions blue), and the partition's congestion maps
 ``noc_quad_congestion_placement.png`` and ``noc_quad_congestion_routing.png``,
-and the routed partition ``noc_quad_route.png`` (M2 to M5 from its GDS,
+the routed partition ``noc_quad_route.png`` (M2 to M5 from its GDS,
 drawn by ``$PYTHON_EXE flow/common/gds_image.py build/noc_quad/6_final.gds
-runs/noc_quad_route.png 800``).
+runs/noc_quad_route.png 800``), and the routed top ``kenyaite_noc_route.png``
+(from its GDS in the same way, see routing.rst).

@@ -157,3 +157,39 @@ with 5 gcells over capacity, against none without padding; its repair with
 the global route's parasitics was still running two hours later (its cause
 was not checked; the reroutes above are a likely one), and the trial was
 stopped before the detailed route. It decided nothing yet.
+
+Top detailed route, first pass
+------------------------------
+
+``make top-final`` at 7d2a34e ran the detailed router's first pass on the
+top (twelve threads, 4,106 s for the stage, 52.8 minutes of routing) and
+stopped there, as ``flow/kenyaite_noc/route.tcl`` asks, with 36,348
+violations and 2,015 mm of wire:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    690      0    958      0     71      0    113      0
+   EOL                  0   1903      0    614      0    488      0     78      0     32      0      4
+   Metal Spacing       58    896      0   1485      0   1008      0    147      0    215      0     43
+   Recheck             15   4548      0   3411      0   1345      0    463      0    131      0     55
+   Short                0   2982    145   1712     67   1367     83    963     11    169     10     68
+   eolKeepOut           0  10434      0   1953      0   2276      0    514      0     91      0     45
+
+Sorted by place from ``build/kenyaite_noc/reports/5_route_drc.rpt``:
+25,541 in the adapter strip (13,265 on M2), 5,879 in the north margin,
+4,690 in the channels and end margins, and 238 over the partitions. The
+strip holds the adapters at 75% with the clock tree's 2,717 hold buffers,
+and its M2 carries the same end-of-line and short classes as the
+partition's dense switch logic. The check for antennas found none on this
+unfinished route.
+
+The final stage of the same run (``make top-final`` at 7d2a34e, 633 s)
+extracted the unfinished route and read setup -567.2 ps (2,681 endpoints,
+TNS -234,799.1 ps) and hold -592.7 ps (10,070 endpoints) at the flow's
+corners, with 240,225 instances, fillers and decap included. Its GDS
+stream merged the routed partition's GDS with no orphan cell; the
+register files stay black boxes. ``kenyaite_noc_route.png`` is drawn from
+that GDS (``$PYTHON_EXE flow/common/gds_image.py
+build/kenyaite_noc/6_final.gds runs/kenyaite_noc_route.png 800``). The
+sign-off command has not run on the top yet.

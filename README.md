@@ -53,6 +53,8 @@ just before that commit took them in.
 | Top trial global route | no overflow | 1,216 gcells over capacity at a flat 0.25 adjustment (719 horizontal over the partitions) | same run | adddedf |
 | Top clock tree | insertion <= 595 ps, skew <= 100 ps | top flops' mean arrival 829.6 ps (700 to 1,050 ps at 3ab7220), partition pins 549.0 to 568.0 ps; setup -162.1 ps, hold -217.2 ps after repair, open | `make build/kenyaite_noc/4_cts.odb`, runs/clock_tree.rst | 915268a |
 | Top global route | no overflow | 402 gcells over capacity (514 in all, 313 on M6) | `make build/kenyaite_noc/5_grt.odb`, runs/routing.rst | 0a6ce04 |
+| Top detailed route | no violation | 36,348 violations after the first pass (25,541 in the adapter strip, 13,265 of them on M2), open | `make top-final`, runs/routing.rst | 7d2a34e |
+| Top timing after routing | no negative slack | setup -567.2 ps (2,681 endpoints), hold -592.7 ps (10,070), flow's final report on the unfinished route, no repair after the clock tree, open | same run | 7d2a34e |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition on its routed database; 21 of 21 at the top on the placed databases | `scripts/scan_shift.sh noc_quad --db build/noc_quad/6_final.odb`; `make scan-shift-top` | 0f15114; ahead of 481a558 |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | 296.4 to 398.5 ps (102.1 ps) at SS and 160.2 to 233.9 ps (73.7 ps) at FF, routed and extracted, open | `scripts/clock_insertion.tcl` (`make flat-quad`), runs/flat_timing.rst | 0f15114 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
@@ -62,7 +64,7 @@ just before that commit took them in.
 | Static IR drop, partition | <= 1.5% | 5.33% on VDD, 5.12% on VSS, at a register file, open | `make signoff-quad`, runs/signoff.rst | 0f15114 |
 | Static IR drop, top | <= 1.5% | not run | | |
 | DRC, partition | no class beyond a stock block's | 767 violations in 7 rules on M4, M5, V3 and V4, open | same run | 0f15114 |
-| DRC and LVS, top | clean | not run | | |
+| DRC and LVS, top | clean | not run (GDS streamed at 7d2a34e; the sign-off command has not run on the top) | | |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical, record; 20 checks passed | same run | 0f15114 |
 
 ## Status
@@ -76,8 +78,9 @@ on designed floorplans within the -42 ps placed-slack goal (partition
 -3.8 ps, top -14.2 ps), and the partition's clock tree and global route.
 The partition has been taken to a routed database and GDS by make, and the
 sign-off command has run on it in full (SIGNOFF FAIL, runs/signoff.rst).
-The top has a clock tree with its partitions on their own clock chains and
-a global route (402 gcells over capacity).
+The top has a clock tree with its partitions on their own clock chains, a
+global route (402 gcells over capacity), a first detailed-route pass
+(36,348 violations) and a GDS, built by make.
 
 Open: the partition's detailed route (21,754 violations after three
 passes) and what follows from it in sign-off (DRC, LVS shorts), its timing
@@ -87,7 +90,7 @@ routing, and its IR drop; the top's cell count (78,457 placed against about
 19,000 planned, the adapters at about 3,800 cells each), its clock tree
 (insertion about 830 ps, clock gate enables up to 250 ps short and hold
 misses after repair, finding P5), its M6 budget over the partitions, its
-detailed route, GDS and sign-off; flat timing through the hierarchy; the R4
+detailed route (one pass so far), timing after routing and sign-off; flat timing through the hierarchy; the R4
 run; and RTL freeze, which waits on the top's size. Each known miss stands
 in [signoff/pending](signoff/pending) with its figure. Nothing is signed
 off yet.
