@@ -136,3 +136,12 @@ Not checked
 * The top used the partition netlist of the database above. A partition
   rebuilt after the top was placed is not detected.
 * Models at the SS corner only, and no second simulator.
+
+Routed databases
+----------------
+
+``make scan-final`` on the routed partition (0f15114) and the routed top
+(``make top-final`` at 7d2a34e, with the clock tree stage's scan order)
+passed: ``SCAN SHIFT PASS noc_quad: 4 chains`` and ``SCAN SHIFT PASS
+kenyaite_noc: 21 chains``, the top's run shifting 58,479 scan flops, all on
+chains, with 10 synchroniser flops kept plain, over 19,090 cycles.

@@ -55,7 +55,7 @@ just before that commit took them in.
 | Top global route | no overflow | 402 gcells over capacity (514 in all, 313 on M6) | `make build/kenyaite_noc/5_grt.odb`, runs/routing.rst | 0a6ce04 |
 | Top detailed route | no violation | 36,348 violations after the first pass (25,541 in the adapter strip, 13,265 of them on M2), open | `make top-final`, runs/routing.rst | 7d2a34e |
 | Top timing after routing | no negative slack | setup -567.2 ps (2,681 endpoints), hold -592.7 ps (10,070), flow's final report on the unfinished route, no repair after the clock tree, open | same run | 7d2a34e |
-| Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition on its routed database; 21 of 21 at the top on the placed databases | `scripts/scan_shift.sh noc_quad --db build/noc_quad/6_final.odb`; `make scan-shift-top` | 0f15114; ahead of 481a558 |
+| Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition and 21 of 21 at the top on the routed databases | `make scan-final`, runs/scan.rst | 0f15114 and 7d2a34e |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | 296.4 to 398.5 ps (102.1 ps) at SS and 160.2 to 233.9 ps (73.7 ps) at FF, routed and extracted, open | `scripts/clock_insertion.tcl` (`make flat-quad`), runs/flat_timing.rst | 0f15114 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
 | Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | partition alone: see the spread above; top flops 700 to 1,050 ps after the clock tree stage (placement parasitics); through the hierarchy not run (no routed top yet), open | `make build/kenyaite_noc/4_cts.odb`, runs/clock_tree.rst | 3ab7220 |
