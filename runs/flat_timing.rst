@@ -202,3 +202,23 @@ Not run yet
   functional constraints were used.
 * The comparison of hold inside a partition, flat against alone, which
   needs the routed partition and the top.
+
+Routed top, first pass
+----------------------
+
+``make flat-top`` on the routed top (``make top-final`` at 7d2a34e, one
+detailed-route pass, no repair after the clock tree) and the routed
+partition (0f15114) linked 267,661 cells with the four partition copies
+and ran the func mode:
+
+.. code-block:: text
+
+   FLAT func   slow   setup     -1382.3   -1746827.1     8802
+   FLAT func   slow   hold       -598.9    -370205.5     5069
+   FLAT func   fast   setup      -857.5     -74129.4      972
+   FLAT func   fast   hold       -404.5    -624417.8     9986
+
+The shift mode and the clock insertion through the hierarchy had not run
+when the run was stopped, so they are not recorded. These figures rest on
+an unfinished route with shorts and detours and on the register files'
+typical-only models, and are estimates of what the first pass leaves.

@@ -60,7 +60,7 @@ just before that commit took them in.
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
 | Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | partition alone: see the spread above; top flops 700 to 1,050 ps after the clock tree stage (placement parasitics); through the hierarchy not run (no routed top yet), open | `make build/kenyaite_noc/4_cts.odb`, runs/clock_tree.rst | 3ab7220 |
 | Flat timing, partition | no negative slack | func: setup -74.6 ps, hold -35.8 ps (SS) and -31.8 ps (FF); shift: hold -31.2 ps (SS) and -26.2 ps (FF), open | `make flat-quad`, runs/flat_timing.rst | 0f15114 |
-| Flat timing across the hierarchy | no negative slack | not run (no routed top yet) | `make flat-top` | |
+| Flat timing across the hierarchy | no negative slack | func on the first-pass routed top: setup -1,382.3 ps (SS, 8,802 endpoints), hold -598.9 ps (SS) and -404.5 ps (FF); shift and clock insertion not run, open | `make flat-top`, runs/flat_timing.rst | 7d2a34e |
 | Static IR drop, partition | <= 1.5% | 5.33% on VDD, 5.12% on VSS, at a register file, open | `make signoff-quad`, runs/signoff.rst | 0f15114 |
 | Static IR drop, top | <= 1.5% | not run | | |
 | DRC, partition | no class beyond a stock block's | 767 violations in 7 rules on M4, M5, V3 and V4, open | same run | 0f15114 |
