@@ -218,7 +218,54 @@ and ran the func mode:
    FLAT func   fast   setup      -857.5     -74129.4      972
    FLAT func   fast   hold       -404.5    -624417.8     9986
 
-The shift mode and the clock insertion through the hierarchy had not run
-when the run was stopped, so they are not recorded. These figures rest on
-an unfinished route with shorts and detours and on the register files'
-typical-only models, and are estimates of what the first pass leaves.
+These figures rest on an unfinished route with shorts and detours and on
+the register files' typical-only models, and are estimates of what the
+first pass leaves.
+
+The shift mode and the clock insertion through the hierarchy were then run
+on the same databases by the target's own commands, one at a time
+(``FLAT_DESIGN=kenyaite_noc FLAT_MODE=shift sta ... scripts/flat_timing.tcl``
+and ``FLAT_MODE=func ... scripts/clock_insertion.tcl``, four threads, 1,031 s
+and 1,063 s):
+
+.. code-block:: text
+
+   FLAT shift  slow   setup       567.5          0.0        0
+   FLAT shift  slow   hold       -192.2      -4681.0      129
+   FLAT shift  fast   setup       702.6          0.0        0
+   FLAT shift  fast   hold       -223.5     -14950.7      374
+   FLAT FAIL kenyaite_noc shift: hold at slow: worst -192.2 ps, 129 failing endpoints, and hold at fast: worst -223.5 ps, 374 failing endpoints
+
+The worst shift holds run between link registers of one link on different
+branches of the top's tree (``u_link_2_3/rsp_flit_out[103]_reg`` to
+``rsp_flit_out[10]_reg``, -223.5 ps at fast) and from partition flops into
+link registers (``u_quad2/u_rsp2`` to ``u_link_1_1/rsp_credit_out_reg``,
+-188.8 ps): the scan links were stitched by location on a tree that spreads
+the top's flops over 700 ps, and no hold repair followed the route.
+
+Clock insertion from the ``clk`` port, extracted, func constraints
+(``build/timing/kenyaite_noc/func/clock_insertion.txt``):
+
+==========  ======  ============  ========  ========  =========
+Clock       Corner  Sinks         Min (ps)  Max (ps)  Skew (ps)
+==========  ======  ============  ========  ========  =========
+clk         slow    top, 19,027   824.4     1,533.2   708.9
+clk         slow    each copy,    837.0     972.4     102.1
+                    9,877
+clk         slow    all, 58,535   824.4     1,533.2   708.9
+clk         fast    top           498.9     932.5     433.6
+clk         fast    each copy     470.3     559.2     73.7
+clk         fast    all           470.3     932.5     462.2
+reg_clk     slow    82            299.7     368.4     68.7
+reg_clk     fast    82            149.5     207.5     58.0
+==========  ======  ============  ========  ========  =========
+
+.. code-block:: text
+
+   CLOCK FAIL kenyaite_noc: clk at slow: insertion 1533.2 ps at u_adapter6/entry_flit[75]_reg/CLK, limit 595 ps, and clk at slow: skew 708.9 ps from u_adapter15/g_slot[7].tag_q[2]_reg/CLK to u_adapter6/entry_flit[75]_reg/CLK, limit 100 ps, and clk at fast: insertion 932.5 ps ...
+
+Every sink is over the 595 ps limit at the slow corner: the partition
+copies' flops arrive 837 to 972 ps after the port (their pins about 550
+ps, then the partition's own 300 to 400 ps), and the top's flops 824 to
+1,533 ps (finding P5; the latest are entry registers of adapter 6 on a
+gated branch of the unfinished route). reg_clk meets both limits.

@@ -1884,6 +1884,11 @@ module kenyaite_noc_tb;
   // Main sequence
 
   initial begin
+    // The design's own assertions wait until the network reset has acted. From
+    // random starts (gate-level runs) the plain flops of the top's reset
+    // pipeline can hold a partition's rst_n high for the first edges, while
+    // its state is still random.
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -1954,6 +1959,7 @@ module kenyaite_noc_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #(40ns);
+    $asserton;
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
     network_reset(10);
