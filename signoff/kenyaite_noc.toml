@@ -39,6 +39,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, four chains in each partition, four on clk and one on reg_clk at the top, so the RTL only passes scan_in to scan_out"
 
+# Response flit fields that the channels drive to zero
+# Bits 134 to 138 of each channel's 140-bit response flit: the top tag bit
+# and the port field. The list is written out by channel (c * 140 + 134 to
+# c * 140 + 138).
+[[allow]]
+what = "unread_input"
+names = [
+  "hbm_rsp_flit[134]", "hbm_rsp_flit[135]", "hbm_rsp_flit[136]", "hbm_rsp_flit[137]", "hbm_rsp_flit[138]", "hbm_rsp_flit[274]", "hbm_rsp_flit[275]", "hbm_rsp_flit[276]",
+  "hbm_rsp_flit[277]", "hbm_rsp_flit[278]", "hbm_rsp_flit[414]", "hbm_rsp_flit[415]", "hbm_rsp_flit[416]", "hbm_rsp_flit[417]", "hbm_rsp_flit[418]", "hbm_rsp_flit[554]",
+  "hbm_rsp_flit[555]", "hbm_rsp_flit[556]", "hbm_rsp_flit[557]", "hbm_rsp_flit[558]", "hbm_rsp_flit[694]", "hbm_rsp_flit[695]", "hbm_rsp_flit[696]", "hbm_rsp_flit[697]",
+  "hbm_rsp_flit[698]", "hbm_rsp_flit[834]", "hbm_rsp_flit[835]", "hbm_rsp_flit[836]", "hbm_rsp_flit[837]", "hbm_rsp_flit[838]", "hbm_rsp_flit[974]", "hbm_rsp_flit[975]",
+  "hbm_rsp_flit[976]", "hbm_rsp_flit[977]", "hbm_rsp_flit[978]", "hbm_rsp_flit[1114]", "hbm_rsp_flit[1115]", "hbm_rsp_flit[1116]", "hbm_rsp_flit[1117]", "hbm_rsp_flit[1118]",
+  "hbm_rsp_flit[1254]", "hbm_rsp_flit[1255]", "hbm_rsp_flit[1256]", "hbm_rsp_flit[1257]", "hbm_rsp_flit[1258]", "hbm_rsp_flit[1394]", "hbm_rsp_flit[1395]", "hbm_rsp_flit[1396]",
+  "hbm_rsp_flit[1397]", "hbm_rsp_flit[1398]", "hbm_rsp_flit[1534]", "hbm_rsp_flit[1535]", "hbm_rsp_flit[1536]", "hbm_rsp_flit[1537]", "hbm_rsp_flit[1538]", "hbm_rsp_flit[1674]",
+  "hbm_rsp_flit[1675]", "hbm_rsp_flit[1676]", "hbm_rsp_flit[1677]", "hbm_rsp_flit[1678]", "hbm_rsp_flit[1814]", "hbm_rsp_flit[1815]", "hbm_rsp_flit[1816]", "hbm_rsp_flit[1817]",
+  "hbm_rsp_flit[1818]", "hbm_rsp_flit[1954]", "hbm_rsp_flit[1955]", "hbm_rsp_flit[1956]", "hbm_rsp_flit[1957]", "hbm_rsp_flit[1958]", "hbm_rsp_flit[2094]", "hbm_rsp_flit[2095]",
+  "hbm_rsp_flit[2096]", "hbm_rsp_flit[2097]", "hbm_rsp_flit[2098]", "hbm_rsp_flit[2234]", "hbm_rsp_flit[2235]", "hbm_rsp_flit[2236]", "hbm_rsp_flit[2237]", "hbm_rsp_flit[2238]"
+]
+reason = "the channel returns the read's 5-bit landing slot in the low tag bits and drives zero in the top tag bit and the port field; the adapter takes the read's port and tag from the slot's entry"
+
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -47,7 +67,7 @@ reason = "the host's request, registered on reg_clk, enters a two-flop synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_port_reset*u_stage1"]
+from = ["u_regs.u_port_reset.stages[1]_reg"]
 reason = "the register port's reset level enters a two-flop synchroniser on clk, which holds the acknowledge logic clear"
 
 [[crossing]]
