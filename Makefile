@@ -62,7 +62,7 @@ check-floorplan-faults: build/noc_quad/3_place.odb
 SIGNOFF_CORES := 8
 .PHONY: ci function early model four-state
 
-ci: function four-state ci-place check-floorplan-faults early
+ci: function four-state margin-faults ci-place check-floorplan-faults early
 
 function:
 	signoff run signoff/kenyaite_noc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/kenyaite_noc.function
@@ -180,9 +180,28 @@ build/noc_quad/maps/noc_quad_place_routing.png: build/noc_quad/3_place.odb flow/
 	$(call map_pictures,noc_quad,noc_quad_place)
 
 build/kenyaite_noc/maps/late_pins_routing.png: build/kenyaite_noc/6_final.odb flow/common/congestion_map.tcl flow/common/heatmap.py \
-  flow/kenyaite_noc/late_pins.tcl
+  flow/kenyaite_noc/late_pins.tcl flow/kenyaite_noc/route.tcl
 	$(call run_tool,$(call map_command,kenyaite_noc,late_pins,$<,MAP_EDIT=flow/kenyaite_noc/late_pins.tcl),build/kenyaite_noc/logs/map_late_pins.log,kenyaite_noc late pins map)
 	$(call map_pictures,kenyaite_noc,late_pins)
+
+# The late change's trial (R4): no overflowed gcell in the top's north
+# margin, above the partitions (56.16 + 126.144 um), once ports 8 to 11 are
+# on the east edge. The router writes its report only when overflow is left.
+NORTH_MARGIN_Y := 182.304
+.PHONY: late-pins margin-faults
+late-pins: build/kenyaite_noc/maps/late_pins_routing.png
+	@if [ -f build/kenyaite_noc/maps/late_pins_overflow.rpt ]; then \
+	  scripts/margin_overflow.py build/kenyaite_noc/maps/late_pins_overflow.rpt --y-min $(NORTH_MARGIN_Y) --name "late pins, north margin"; \
+	else echo "MARGIN PASS late pins, north margin: no overflow report, so no overflow left"; fi
+
+# The margin check passes a report whose overflow lies south of the margin,
+# and rejects one with overflow in it and one with an entry it cannot parse.
+margin-faults:
+	scripts/margin_overflow.py tests/cases/margin_overflow_south.rpt --y-min $(NORTH_MARGIN_Y) --name south
+	@for case in north unparsed; do \
+	  if scripts/margin_overflow.py tests/cases/margin_overflow_$$case.rpt --y-min $(NORTH_MARGIN_Y) --name $$case; then \
+	    echo "margin check passed tests/cases/margin_overflow_$$case.rpt"; exit 1; fi; \
+	done
 
 # Protocol and reference models, outside CI
 model:

@@ -20,6 +20,9 @@ gui::set_heatmap Placement rebuild
 gui::dump_heatmap Placement $out/maps/${name}_placement.csv
 
 # Global route
+# The router writes its report only when overflow is left, so an old one
+# goes first.
+file delete -force $out/maps/${name}_overflow.rpt
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $out/maps/${name}_overflow.rpt
 gui::set_heatmap Routing rebuild
 gui::dump_heatmap Routing $out/maps/${name}_routing.csv
