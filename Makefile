@@ -162,11 +162,11 @@ scan-shift-faults-top: build/kenyaite_noc/3_place.odb build/noc_quad/3_place.odb
 	scripts/scan_faults.sh kenyaite_noc
 
 # Congestion maps, outside CI: the reorder macros' channels in the placed
-# partition, and the top with ports 8 to 11 on the east edge, on a copy of
-# the routed top. The heat maps are only filled in the GUI, so these need
-# xvfb-run.
+# partition (heat maps, which are only filled in the GUI, so this needs
+# xvfb-run), and the top with ports 8 to 11 on the east edge, on a copy of
+# the routed top (overflowed gcells, without the GUI).
 .PHONY: maps
-maps: build/noc_quad/maps/noc_quad_place_routing.png build/kenyaite_noc/maps/late_pins_routing.png
+maps: build/noc_quad/maps/noc_quad_place_routing.png late-pins
 
 map_command = env LEVEL=$(1) OUT_DIR=build/$(1) MAP_NAME=$(2) MAP_DB=$(3) $(4) \
   xvfb-run -a openroad -no_init -gui -exit -threads $(THREADS) flow/common/congestion_map.tcl
@@ -179,18 +179,22 @@ build/noc_quad/maps/noc_quad_place_routing.png: build/noc_quad/3_place.odb flow/
 	$(call run_tool,$(call map_command,noc_quad,noc_quad_place,$<,),build/noc_quad/logs/map_place.log,noc_quad congestion map)
 	$(call map_pictures,noc_quad,noc_quad_place)
 
-build/kenyaite_noc/maps/late_pins_routing.png: build/kenyaite_noc/6_final.odb flow/common/congestion_map.tcl flow/common/heatmap.py \
-  flow/kenyaite_noc/late_pins.tcl flow/kenyaite_noc/route.tcl
-	$(call run_tool,$(call map_command,kenyaite_noc,late_pins,$<,MAP_EDIT=flow/kenyaite_noc/late_pins.tcl),build/kenyaite_noc/logs/map_late_pins.log,kenyaite_noc late pins map)
-	$(call map_pictures,kenyaite_noc,late_pins)
-
-# The late change's trial (R4): no overflowed gcell in the top's north
-# margin, above the partitions (56.16 + 126.144 um), once ports 8 to 11 are
-# on the east edge. The router writes its report only when overflow is left.
+# The late change's trial (R4) on a copy of the routed top: ports 8 to 11 on
+# the east edge, a global route without the GUI, a picture of the overflowed
+# gcells, and no overflowed gcell in the north margin, above the partitions
+# (56.16 + 126.144 um). The router writes its report only when overflow is
+# left.
 NORTH_MARGIN_Y := 182.304
 .PHONY: late-pins margin-faults
-late-pins: build/kenyaite_noc/maps/late_pins_routing.png
+build/kenyaite_noc/maps/late_pins.done: build/kenyaite_noc/6_final.odb flow/kenyaite_noc/late_route.tcl \
+  flow/kenyaite_noc/late_pins.tcl flow/kenyaite_noc/route.tcl
+	$(call run_tool,env LEVEL=kenyaite_noc OUT_DIR=build/kenyaite_noc $(OPENROAD) flow/kenyaite_noc/late_route.tcl,build/kenyaite_noc/logs/late_pins.log,kenyaite_noc late pins route)
+
+late-pins: build/kenyaite_noc/maps/late_pins.done
 	@if [ -f build/kenyaite_noc/maps/late_pins_overflow.rpt ]; then \
+	  scripts/overflow_csv.py build/kenyaite_noc/maps/late_pins_overflow.rpt build/kenyaite_noc/maps/late_pins_overflow.csv && \
+	  $(KLAYOUT_PYTHON) flow/common/heatmap.py build/kenyaite_noc/maps/late_pins_overflow.csv build/kenyaite_noc/6_final.boxes \
+	    build/kenyaite_noc/maps/late_pins_overflow.png 1200 && \
 	  scripts/margin_overflow.py build/kenyaite_noc/maps/late_pins_overflow.rpt --y-min $(NORTH_MARGIN_Y) --name "late pins, north margin"; \
 	else echo "MARGIN PASS late pins, north margin: no overflow report, so no overflow left"; fi
 

@@ -158,6 +158,38 @@ the global route's parasitics was still running two hours later (its cause
 was not checked; the reroutes above are a likely one), and the trial was
 stopped before the detailed route. It decided nothing yet.
 
+The trial was then taken on from its clock tree database, with the global
+route's repair skipped (``grt_repair`` 0) and the clock nets on the default
+rule: with their non-default rules the global router gave one up in its
+twelfth round (GRT-0273) and began its rounds again, as at the top. It then
+routed with no gcell over capacity, and the detailed router's first pass
+(four threads, 51.7 minutes) ended with 37,510 violations against 47,777 in
+the first pass of the partition of record (same floorplan, no padding, with
+repair and the clock nets' rules):
+
+==================  ==============  ==============
+First pass          No padding      Padding 1 site
+==================  ==============  ==============
+M2 end-of-line      11,781          10,551
+keep-out
+M2 shorts           5,519           4,299
+M3 and M4 metal     20,297          14,651
+Violations          47,777          37,510
+Wire                478 mm          499 mm
+Cells, utilisation  42,077, 62.5%   43,162, 63.3%
+==================  ==============  ==============
+
+Padding took a fifth of the violations off the first pass and a tenth of
+M2's end-of-line keep-out, which dominates both. The trial did not run
+further passes, so whether it converges is not known; the two runs also
+differ in the global route's repair and the clock nets' rules. A second
+trial with a placement density of 0.60 in place of 0.65 (four threads,
+same floorplan) reached a global route with 6 gcells over capacity, whose
+repair stalled as above; taken on without repair it routed with none over
+capacity, and its detailed route was stopped at 30% of the first pass to
+free memory for the top's sign-off run (the two trials' detailed routes
+held 16.8 and 12.4 GB). Neither trial changes the flow.
+
 Top detailed route, first pass
 ------------------------------
 

@@ -47,22 +47,22 @@ just before that commit took them in.
 | Partition sign-off, setup and hold | no negative slack | setup -74.3 ps (806 endpoints, func, SS); hold -36.0 ps at SS and -31.6 ps at FF on `l2_req_flit` inputs, open | `make signoff-quad`, runs/signoff.rst | 0f15114 |
 | Partition sign-off, slew | within the library limit | 245 pins over 0.32 ns at SS (worst 0.468 ns), open | same run | 0f15114 |
 | Partition sign-off, LVS | no short or open | 718 shorts from the router's violations, open | same run | 0f15114 |
-| Top cells (own logic) | about 19,000 planned, 57,000 allowed | 78,457 placed, open | `make THREADS=6 build/kenyaite_noc/3_place.odb` | 915268a |
+| Top cells (own logic) | about 19,000 planned, 57,000 allowed | 62,736 synthesised (buffers and ties aside), 78,457 placed, open (runs/freeze.rst) | `signoff run signoff/kenyaite_noc.toml` (size), `make THREADS=6 build/kenyaite_noc/3_place.odb` | 76d7447, 915268a |
 | Top placed slack | >= -42 ps | -14.2 ps (TNS -14.2 ps, one endpoint) with the routed partition's views | same run, runs/placement.rst | 915268a |
 | SLVT share, top | <= 28% of cells | 12.7% | same run | 915268a |
 | Top trial global route | no overflow | 1,216 gcells over capacity at a flat 0.25 adjustment (719 horizontal over the partitions) | same run | adddedf |
 | Top clock tree | insertion <= 595 ps, skew <= 100 ps | top flops' mean arrival 829.6 ps (700 to 1,050 ps at 3ab7220), partition pins 549.0 to 568.0 ps; setup -162.1 ps, hold -217.2 ps after repair, open | `make build/kenyaite_noc/4_cts.odb`, runs/clock_tree.rst | 915268a |
 | Top global route | no overflow | 402 gcells over capacity (514 in all, 313 on M6) | `make build/kenyaite_noc/5_grt.odb`, runs/routing.rst | 0a6ce04 |
 | Top detailed route | no violation | 36,348 violations after the first pass (25,541 in the adapter strip, 13,265 of them on M2), open | `make top-final`, runs/routing.rst | 7d2a34e |
-| Top timing after routing | no negative slack | setup -567.2 ps (2,681 endpoints), hold -592.7 ps (10,070), flow's final report on the unfinished route, no repair after the clock tree, open | same run | 7d2a34e |
+| Top timing after routing | no negative slack | flow's final report: setup -567.2 ps (2,681 endpoints), hold -592.7 ps (10,070); sign-off: setup -790.2 ps (func, SS, 2,603 endpoints), hold -592.7 ps (SS) and -406.8 ps (FF); no repair after the clock tree, open | same run; `signoff run signoff/kenyaite_noc.toml`, runs/signoff.rst | 7d2a34e |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition and 21 of 21 at the top on the routed databases | `make scan-final`, runs/scan.rst | 0f15114 and 7d2a34e |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | 296.4 to 398.5 ps (102.1 ps) at SS and 160.2 to 233.9 ps (73.7 ps) at FF, routed and extracted, open | `scripts/clock_insertion.tcl` (`make flat-quad`), runs/flat_timing.rst | 0f15114 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
-| Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | partition alone: see the spread above; top flops 700 to 1,050 ps after the clock tree stage (placement parasitics); through the hierarchy not run (no routed top yet), open | `make build/kenyaite_noc/4_cts.odb`, runs/clock_tree.rst | 3ab7220 |
+| Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | clk at SS: 824.4 to 1,533.2 ps, skew 708.9 ps; at FF: 470.3 to 932.5 ps, skew 462.2 ps (partition copies 837.0 to 972.4 ps at SS); reg_clk 299.7 to 368.4 ps, skew 68.7 ps; open | `scripts/clock_insertion.tcl` (`make flat-top`), runs/flat_timing.rst | 7d2a34e and 0f15114 |
 | Flat timing, partition | no negative slack | func: setup -74.6 ps, hold -35.8 ps (SS) and -31.8 ps (FF); shift: hold -31.2 ps (SS) and -26.2 ps (FF), open | `make flat-quad`, runs/flat_timing.rst | 0f15114 |
-| Flat timing across the hierarchy | no negative slack | func on the first-pass routed top: setup -1,382.3 ps (SS, 8,802 endpoints), hold -598.9 ps (SS) and -404.5 ps (FF); shift and clock insertion not run, open | `make flat-top`, runs/flat_timing.rst | 7d2a34e |
+| Flat timing across the hierarchy | no negative slack | on the first-pass routed top: func setup -1,382.3 ps (SS, 8,802 endpoints), hold -598.9 ps (SS) and -404.5 ps (FF); shift setup met, hold -192.2 ps (SS) and -223.5 ps (FF); open | `make flat-top`, runs/flat_timing.rst | 7d2a34e |
 | Static IR drop, partition | <= 1.5% | 5.33% on VDD, 5.12% on VSS, at a register file, open | `make signoff-quad`, runs/signoff.rst | 0f15114 |
-| Static IR drop, top | <= 1.5% | not run | | |
+| Static IR drop, top | <= 1.5% | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, each partition's current drawn at one node at its centre (a row with reason 'tool:' in signoff/pending); no own figure yet, open | `signoff run signoff/kenyaite_noc.toml`, runs/signoff.rst | 7d2a34e |
 | DRC, partition | no class beyond a stock block's | 767 violations in 7 rules on M4, M5, V3 and V4, open | same run | 0f15114 |
 | DRC and LVS, top | clean | not run (GDS streamed at 7d2a34e; the sign-off command has not run on the top) | | |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical, record; 20 checks passed | same run | 0f15114 |
