@@ -67,8 +67,11 @@ came from the physical runs.
        M2, M4 and M6 tracks. The bundle and its repeaters run there, and the
        cross links use the full partition height.
      - Trial global route of the top with ports 8 to 11 on the east edge, on
-       a copy of the first routed top, with no overflow (planned). The
-       late-change run itself follows.
+       a copy of the first routed top (``make late-pins`` at ae3da4c): 139
+       gcells over capacity in the north margin and 96 in the east end
+       margin, 1,154 in all against the base's 402, so the check fails and
+       the margins must widen before the outline closes (runs/congestion.rst).
+       Open. The late-change run itself follows.
    * - R5
      - A hash-mask write held through ``rst_n`` landed in the partitions that
        left reset first and was cleared in the others. Two ports then hashed
