@@ -59,4 +59,118 @@ design,size,placement,routing,power,slack,exceptions,bench,parasitics``
 (2,251 s, same database), so that the next full run compares its figures
 with them.
 
-Not run: the top's sign-off, which needs the top's clock tree and route.
+Top sign-off, first full pass
+=============================
+
+The sign-off command ran on the first routed top (``make top-final`` at
+7d2a34e: one detailed-route pass, no repair after the clock tree) with the
+routed partition's views and GDS (0f15114). It could not finish in one run
+on this machine (47 GB): its own process was killed by the kernel out of
+memory three times.
+
+===================================  ==========================================  ==========================
+Run (``signoff run``)                What happened                               Its memory when killed
+===================================  ==========================================  ==========================
+Full, ``-j 5``, at 20f2f56           killed after 39 minutes, beside flat        35.7 GB
+                                     timing in sta (5.8 GB) and three global
+                                     routes of trials (about 7 GB)
+Full, ``-j 8``, at 50aea68           killed after 33 minutes, alone but for a    40.1 GB
+                                     2.7 GB global route
+``--only routing,lvs``, ``-j 4``     killed after 23 minutes                     31.0 GB (its routing tile
+                                                                                 held 10.7 GB besides)
+``--only lvs``, ``-j 2``             killed after 22 minutes                     35.3 GB
+===================================  ==========================================  ==========================
+
+In the second run the process grew from about 13 GB to 38 GB within three
+minutes; run with routing and LVS alone, and with LVS alone, it grew the
+same way. Which step takes the memory was not traced further. The
+remaining checks were then run in groups, each with its own ``--out``.
+
+The first full run found two faults of the project's own, which were
+mended before the second:
+
+* ``gatesim`` failed all 24 runs: on the top's netlists from random starts
+  the switches' own assertion (``head_in_step``, ``rtl/noc_switch.sv``)
+  fired at the first clock edge, since the plain flops of the top's reset
+  pipeline start at random values and can hold a partition's ``rst_n``
+  high before the network reset reaches it. The bench now turns the
+  design's assertions on once the reset has been low for 40 ns (d6910bf);
+  ``--only gatesim`` then passed 24 of 24, as did the second full run.
+* ``structure`` failed on 80 unread inputs, the top tag bit and the port
+  field of each channel's response flit, which the channels drive to zero;
+  and ``crossings`` found the register port's reset crossing unlisted, since
+  its entry named the synchroniser instead of its source register. The
+  configuration now lists the 80 bits with their reason and names the
+  source register (ad8a67b); ``--only structure,crossings`` then passed 7
+  of 7 and 9 of 9.
+
+Verdicts, from the second full run unless named:
+
+===========  =======  ==================================================================
+Check        Verdict  Figure or reason
+===========  =======  ==================================================================
+lock         PASS
+design       PASS     14 of 14
+size         OPEN     62,736 cells against at most 57,000 (runs/freeze.rst)
+placement    PASS
+bench        PASS     16 of 16
+structure    PASS     7 of 7, 80 listed unread inputs
+grid         PASS
+equiv        PASS     6 of 6, compared with scan_en and test_mode at 0
+coverage     PASS     4 of 4
+crossings    PASS     9 of 9
+parasitics   PASS
+electrical   FAIL     3,151 pins over 0.32 ns of slew at SS (worst 1.169 ns), 317 over
+                      their capacitance limit (worst 75.2 fF against 46.08 fF)
+slack        OPEN     func: setup -790.2 ps (SS, 2,603 endpoints), output setup
+                      -269.3 ps, hold -592.7 ps (SS) and -406.8 ps (FF, 8,109
+                      endpoints), pulse width -272.4 ps; shift: setup met, hold as func
+corners      PASS
+rtl          PASS     6 of 6
+gatesim      PASS     24 of 24
+macros       PASS
+power        PASS     the partitions at their own run's 106.5 mW each, the landing
+                      macros at Liberty's figures, so an estimate
+ir           FAIL     28.2% on VDD, 26.8% on VSS (limit 1.5%): each partition drawn
+                      at one node at its centre, see below
+mutants      PASS     2 of 2
+drc          FAIL     ``--only drc``, ``-j 6``, 4,627 s: 24 rules with markers in 247
+                      of the die's 1,232 windows, see below
+antenna      N/A      the kit has no antenna rules
+frozen       N/A      nothing frozen
+rebuilt      N/A      no view listed
+===========  =======  ==================================================================
+
+The worst setup path in func runs from ``scan_in[12]`` on the west edge
+into ``u_quad3/scan_in[0]`` at the east end: the partition's view keeps its
+scan input's setup arc although ``scan_en`` is 0 in func, and the sign-off
+constraints, unlike the flow's, give the scan ports one cycle. The hold
+misses run from partition outputs (``u_quad1/ch_req_flit``) into the
+adapters' entry registers, and from link registers into link registers on
+other branches of the top's tree (finding P5).
+
+The IR check's voltage file (``ir/VDD.voltage.csv``) holds a single
+terminal for each partition, for ``u_quad3`` on M1 at (480.348, 119.212),
+its centre, at 0.503 V, and that is where the worst drop lies. The
+partition's whole current (106.5 mW) thus enters the top's grid at one
+point, while the grid gives each partition 116 via stacks from M8 to its
+M5 straps (counted in ``build/kenyaite_noc/6_final.odb``). The row in
+signoff/pending gives this reason, marked 'tool:'; no own estimate of the
+top's drop stands in for it yet.
+
+DRC rules with markers (counts in the 247 windows that the deck drew):
+
+.. code-block:: text
+
+   M4.AUX.3 1176   M4.S.1 1120   M4.S.2 741   M6.W.2 352   V4.S.1-2-3 293
+   M5.S.2 80   M6.AUX.3 68   M6.S.1 62   M5.AUX.3 60   V6.S.1-2-3 59
+   V7.M7.EN.1 53   V3.S.2 27   V5.S.1-2-3 26   M6.S.2 20   M7.S.1 18
+   M7.AUX.3 10   V6.W.1 10   V3.S.1 9   M3.S.6 8   V4.W.1 6   M2.S.6 5
+   M7.S.2 4   V3.W.1 4   V1.S.3 1
+   note: 115972 markers lie in 24 rules that stock blocks break too, and are not judged
+
+The M6.W.2 markers (M6 wider than 0.64 um) stand at the top's M5 straps,
+5.4 um apart, where the grid's via stacks from M5 to M8 leave M6 pads as
+tall as the 1.6 um M8 straps; the other classes were not traced to their
+cause, and many lie in the adapter strip, where the one detailed-route
+pass left most of its violations.

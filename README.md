@@ -57,6 +57,8 @@ just before that commit took them in.
 | Top timing after routing | no negative slack | flow's final report: setup -567.2 ps (2,681 endpoints), hold -592.7 ps (10,070); sign-off: setup -790.2 ps (func, SS, 2,603 endpoints), hold -592.7 ps (SS) and -406.8 ps (FF); no repair after the clock tree, open | same run; `signoff run signoff/kenyaite_noc.toml`, runs/signoff.rst | 7d2a34e |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition and 21 of 21 at the top on the routed databases | `make scan-final`, runs/scan.rst | 0f15114 and 7d2a34e |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | 296.4 to 398.5 ps (102.1 ps) at SS and 160.2 to 233.9 ps (73.7 ps) at FF, routed and extracted, open | `scripts/clock_insertion.tcl` (`make flat-quad`), runs/flat_timing.rst | 0f15114 |
+| Late change, north margin (R4) | no overflow | 139 gcells over capacity in the north margin and 96 in the east end margin (1,154 in all, base 402), open: the margins must widen | `make late-pins` on the routed top, runs/congestion.rst | ae3da4c on 7d2a34e |
+| RTL freeze | declared | frozen at 76d7447 with the top's size open (runs/freeze.rst) | | 76d7447 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
 | Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | clk at SS: 824.4 to 1,533.2 ps, skew 708.9 ps; at FF: 470.3 to 932.5 ps, skew 462.2 ps (partition copies 837.0 to 972.4 ps at SS); reg_clk 299.7 to 368.4 ps, skew 68.7 ps; open | `scripts/clock_insertion.tcl` (`make flat-top`), runs/flat_timing.rst | 7d2a34e and 0f15114 |
 | Flat timing, partition | no negative slack | func: setup -74.6 ps, hold -35.8 ps (SS) and -31.8 ps (FF); shift: hold -31.2 ps (SS) and -26.2 ps (FF), open | `make flat-quad`, runs/flat_timing.rst | 0f15114 |
@@ -76,24 +78,26 @@ simulation, the scan shift simulation of every chain at both levels,
 constraints of both levels in both modes, both levels placed at full size
 on designed floorplans within the -42 ps placed-slack goal (partition
 -3.8 ps, top -14.2 ps), and the partition's clock tree and global route.
-The partition has been taken to a routed database and GDS by make, and the
-sign-off command has run on it in full (SIGNOFF FAIL, runs/signoff.rst).
-The top has a clock tree with its partitions on their own clock chains, a
-global route (402 gcells over capacity), a first detailed-route pass
-(36,348 violations) and a GDS, built by make.
+Both levels have been taken to a routed database and GDS by make, with the
+sign-off command run on each (runs/signoff.rst), flat timing and clock
+insertion through the hierarchy in both modes (runs/flat_timing.rst), and
+the late change's trial route (R4, runs/congestion.rst). The RTL is frozen
+at 76d7447 (runs/freeze.rst); an RTL change now needs a reason from a
+report, a review finding or a failing test.
 
 Open: the partition's detailed route (21,754 violations after three
 passes) and what follows from it in sign-off (DRC, LVS shorts), its timing
 after routing (setup -74.3 ps, hold -36.0 ps), clock slew and port skew from
 the spread between gated and free branches (finding P3), slew after
-routing, and its IR drop; the top's cell count (78,457 placed against about
-19,000 planned, the adapters at about 3,800 cells each), its clock tree
-(insertion about 830 ps, clock gate enables up to 250 ps short and hold
-misses after repair, finding P5), its M6 budget over the partitions, its
-detailed route (one pass so far), timing after routing and sign-off; flat timing through the hierarchy; the R4
-run; and RTL freeze, which waits on the top's size. Each known miss stands
-in [signoff/pending](signoff/pending) with its figure. Nothing is signed
-off yet.
+routing, and its IR drop; the top's cell count (62,736 synthesised against
+57,000 allowed, the adapters at about 3,800 cells each), its clock tree
+(insertion 824 to 1,533 ps through the hierarchy, finding P5), its M6
+budget over the partitions, its detailed route (one pass so far), timing
+and electrical limits after routing (no repair after the clock tree), the
+IR drop as the sign-off command reads it (a tool row), and the north and
+east margins, which the late change overflows (R4). Each known miss of a
+sign-off check stands in [signoff/pending](signoff/pending) with its
+figure. Nothing is signed off yet.
 
 ## Tools
 
