@@ -41,12 +41,17 @@ kenyaite_noc clock tree         clock tree    -162.1    -11,147.2   -217.2      
 kenyaite_noc global route       global route  -453.5    -121,605.7  -425.4        402       n/a     115,973   7d2a34e
 kenyaite_noc detailed route     first pass    n/a       n/a         n/a           402       36,348  115,973   7d2a34e
 kenyaite_noc final, extracted   final         -567.2    -234,799.1  -592.7        402       36,348  115,973   7d2a34e
+kenyaite_noc sign-off, groups   sign-off      -790.2    n/a         -592.7        n/a       4,212   115,973   7d2a34e
+kenyaite_noc late pins (R4)     global route  n/a       n/a         n/a           1,154     n/a     115,973   ae3da4c
+noc_quad padding trial          first pass    n/a       n/a         n/a           0         37,510  15,365    trial on 0f15114
 ==============================  ============  ========  ==========  ============  ========  ======  ========  ========
 
 The partition's placement overflow (45 gcells) and the top's (2,083 and
 1,216) come from the trial global route of ``make quad`` and ``make top``,
 at a layer adjustment of 0.25. The sign-off row's DRC count is the kit
-deck's; the router's own count is in the rows above it.
+deck's; the router's own count is in the rows above it. The top's sign-off
+DRC count is the markers judged in the 247 of 1,232 windows that the deck
+drew (signoff.rst).
 
 Records
 -------
@@ -66,6 +71,9 @@ Records
   ``signoff.csv`` holds its figures, written by the sign-off command with
   ``--record``.
 * ``flat_timing.rst``: flat timing and clock insertion in sta.
+* ``freeze.rst``: the RTL freeze, the top's size and the die areas.
+* ``congestion.rst`` also holds the late change's trial route (R4), and
+  ``signoff.rst`` the top's sign-off runs.
 
 Pictures: ``noc_quad_place.png`` and ``kenyaite_noc_place.png`` (cells grey,
 macros and partitions blue), and the partition's congestion maps
@@ -73,4 +81,6 @@ macros and partitions blue), and the partition's congestion maps
 the routed partition ``noc_quad_route.png`` (M2 to M5 from its GDS,
 drawn by ``$PYTHON_EXE flow/common/gds_image.py build/noc_quad/6_final.gds
 runs/noc_quad_route.png 800``), and the routed top ``kenyaite_noc_route.png``
-(from its GDS in the same way, see routing.rst).
+(from its GDS in the same way, see routing.rst), and
+``kenyaite_noc_late_pins_overflow.png``, the gcells over capacity in the
+late change's trial route (congestion.rst).
