@@ -94,6 +94,18 @@ signoff-quad: build/noc_quad/6_final.gds
 signoff-top: build/kenyaite_noc/6_final.gds signoff-quad
 	signoff run signoff/kenyaite_noc.toml -j $(SIGNOFF_CORES) --out build/signoff/kenyaite_noc
 
+# The top's checks in groups, each run with its own folder. On a 47 GB
+# machine the sign-off command's own process was killed out of memory in
+# whole runs of the top (35 to 40 GB, runs/signoff.rst); run one group at a
+# time, with nothing large beside it.
+top_groups := lock,design,size,placement,bench,structure,grid,equiv,coverage,crossings,parasitics,electrical,slack,corners,rtl,gatesim,macros,power,ir,mutants,antenna,frozen,rebuilt \
+  drc clocks,sdc,constrained,exceptions lvs routing levels,goals,faults,record
+.PHONY: signoff-top-groups
+signoff-top-groups: build/kenyaite_noc/6_final.gds
+	@index=0; status=0; for group in $(top_groups); do index=$$((index + 1)); \
+	  signoff run signoff/kenyaite_noc.toml --only $$group -j $(SIGNOFF_CORES) --out build/signoff/kenyaite_noc.group$$index || status=1; \
+	done; exit $$status
+
 check-final: build/noc_quad/6_final.odb build/kenyaite_noc/6_final.odb
 	$(call check_floorplan,noc_quad,build/noc_quad/6_final.odb,)
 	$(call check_floorplan,kenyaite_noc,build/kenyaite_noc/6_final.odb,)

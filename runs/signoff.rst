@@ -79,6 +79,8 @@ Full, ``-j 8``, at 50aea68           killed after 33 minutes, alone but for a   
 ``--only routing,lvs``, ``-j 4``     killed after 23 minutes                     31.0 GB (its routing tile
                                                                                  held 10.7 GB besides)
 ``--only lvs``, ``-j 2``             killed after 22 minutes                     35.3 GB
+``--only lvs``, ``-j 1``             killed after 30 minutes, beside the timing  42.9 GB
+                                     group (about 5 GB) only
 ===================================  ==========================================  ==========================
 
 In the second run the process grew from about 13 GB to 38 GB within three
@@ -174,3 +176,11 @@ The M6.W.2 markers (M6 wider than 0.64 um) stand at the top's M5 straps,
 tall as the 1.6 um M8 straps; the other classes were not traced to their
 cause, and many lie in the adapter strip, where the one detailed-route
 pass left most of its violations.
+
+LVS and the routing check have no verdict on the top: the command's
+process was killed in both, at 31.0 GB with routing and 42.9 GB with LVS
+alone (table above), and its LVS folder holds the routing check's trace,
+which LVS appears to share. Both stay in signoff/pending, LVS with a
+reason marked 'tool:' and routing with the router's own count of 36,348.
+``make signoff-top-groups`` runs the checks in the groups used here, one
+after the other.

@@ -66,7 +66,7 @@ just before that commit took them in.
 | Static IR drop, partition | <= 1.5% | 5.33% on VDD, 5.12% on VSS, at a register file, open | `make signoff-quad`, runs/signoff.rst | 0f15114 |
 | Static IR drop, top | <= 1.5% | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, each partition's current drawn at one node at its centre (a row with reason 'tool:' in signoff/pending); no own figure yet, open | `signoff run signoff/kenyaite_noc.toml`, runs/signoff.rst | 7d2a34e |
 | DRC, partition | no class beyond a stock block's | 767 violations in 7 rules on M4, M5, V3 and V4, open | same run | 0f15114 |
-| DRC and LVS, top | clean | not run (GDS streamed at 7d2a34e; the sign-off command has not run on the top) | | |
+| DRC and LVS, top | clean | DRC: 4,212 markers in 24 rules in 247 of 1,232 windows; LVS: no verdict, the sign-off command was killed out of memory (42.9 GB) in its LVS check (a row with reason 'tool:'), open | `signoff run --only drc`, `--only lvs`, runs/signoff.rst | 7d2a34e |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical, record; 20 checks passed | same run | 0f15114 |
 
 ## Status
@@ -130,7 +130,10 @@ database and GDS; the detailed router runs on `ROUTE_THREADS`, 12, and the
 other stages on `THREADS`, 8), `make handoff` (GDS, LEF, Liberty for each corner,
 netlist, SPEF and SDC of each level), `make -k signoff` (every level to GDS,
 the sign-off command on each, and the project's own checks on the final
-databases), `make flat-quad`, `make flat-top` and `make flat-faults`
+databases), `make signoff-top-groups` (the sign-off command on the top in
+six groups of checks, each in its own folder: whole runs on the top were
+killed out of memory at 35 to 40 GB on a 47 GB machine, runs/signoff.rst),
+`make late-pins` (the late change's trial route on the routed top, R4), `make flat-quad`, `make flat-top` and `make flat-faults`
 (flat timing and clock insertion in sta), `make scan-shift`, `make
 scan-shift-top` and their `-faults` targets, `make maps` (congestion maps, which need `xvfb-run`), and `make
 model` (protocol models and the reference model, about seven minutes).
