@@ -40,8 +40,8 @@ just before that commit took them in.
 | No control output unknown after reset (R6) | none | none in 2,558 clk and 211 reg_clk samples | `make four-state` | 76d7447 |
 | Partition cells | about 30,000 | 36,751 placed, 42,077 with the clock tree, 42,642 routed (34,009 synthesised at FLIT_BUFFER_DEPTH 3, runs/sizing.rst) | `make build/noc_quad/4_cts.odb`, `make quad-final` | cf9e54c, 0f15114 |
 | Partition placed slack | >= -42 ps | -3.8 ps (TNS -7.4 ps) | `make quad` | ahead of e84a060 |
-| Partition utilisation | 56% | 57.6% placed, 62.9% after global route, open | `scripts/check_floorplan.tcl` on `build/noc_quad/5_grt.odb` | cf9e54c |
-| SLVT share, partition | <= 28% of cells | 20.9% placed, 19.3% after global route | same run | cf9e54c |
+| Partition utilisation | 56% | 57.6% placed, 62.9% after global route and routed (FLOORPLAN FAIL utilization on the routed partition), open | `scripts/check_floorplan.tcl` on `build/noc_quad/5_grt.odb` and `6_final.odb` | cf9e54c, 0f15114 |
+| SLVT share, partition | <= 28% of cells | 20.9% placed, 19.3% after global route and routed (42,634 cells) | same runs | cf9e54c, 0f15114 |
 | Partition global route | no overflow | 0 gcells over capacity; setup -69.8 ps, hold -43.3 ps with routed parasitics | `make build/noc_quad/5_grt.odb`, runs/routing.rst | cf9e54c |
 | Partition detailed route | no violation | 21,754 violations after three passes (M2 to M4), open | `make quad-final`, runs/routing.rst | 0f15114 |
 | Partition sign-off, setup and hold | no negative slack | setup -74.3 ps (806 endpoints, func, SS); hold -36.0 ps at SS and -31.6 ps at FF on `l2_req_flit` inputs, open | `make signoff-quad`, runs/signoff.rst | 0f15114 |
@@ -49,7 +49,7 @@ just before that commit took them in.
 | Partition sign-off, LVS | no short or open | 718 shorts from the router's violations, open | same run | 0f15114 |
 | Top cells (own logic) | about 19,000 planned, 57,000 allowed | 62,736 synthesised (buffers and ties aside), 78,457 placed, open (runs/freeze.rst) | `signoff run signoff/kenyaite_noc.toml` (size), `make THREADS=6 build/kenyaite_noc/3_place.odb` | 76d7447, 915268a |
 | Top placed slack | >= -42 ps | -14.2 ps (TNS -14.2 ps, one endpoint) with the routed partition's views | same run, runs/placement.rst | 915268a |
-| SLVT share, top | <= 28% of cells | 12.7% | same run | 915268a |
+| SLVT share, top | <= 28% of cells | 12.7% placed, 11.2% routed (97,061 cells; FLOORPLAN PASS on the routed top, utilisation 74.9%) | same run; `scripts/check_floorplan.tcl` on `build/kenyaite_noc/6_final.odb` | 915268a, 7d2a34e |
 | Top trial global route | no overflow | 1,216 gcells over capacity at a flat 0.25 adjustment (719 horizontal over the partitions) | same run | adddedf |
 | Top clock tree | insertion <= 595 ps, skew <= 100 ps | top flops' mean arrival 829.6 ps (700 to 1,050 ps at 3ab7220), partition pins 549.0 to 568.0 ps; setup -162.1 ps, hold -217.2 ps after repair, open | `make build/kenyaite_noc/4_cts.odb`, runs/clock_tree.rst | 915268a |
 | Top global route | no overflow | 402 gcells over capacity (514 in all, 313 on M6) | `make build/kenyaite_noc/5_grt.odb`, runs/routing.rst | 0a6ce04 |
