@@ -70,8 +70,10 @@ noc_quad        15,912.3    126.144 x 126.144 um        signoff run of
                                                         ``make
                                                         signoff-quad``,
                                                         0f15114
-kenyaite_noc    117,684.1   554.256 x 212.328 um        top sign-off run,
-                                                        see signoff.rst
+kenyaite_noc    117,684.1   554.256 x 212.328 um        ``signoff run
+                                                        --record`` on the
+                                                        routed top,
+                                                        7d2a34e
 ==============  ==========  ==========================  ==================
 
 The partition's outline follows from 56% utilisation

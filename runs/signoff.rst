@@ -184,3 +184,13 @@ which LVS appears to share. Both stay in signoff/pending, LVS with a
 reason marked 'tool:' and routing with the router's own count of 36,348.
 ``make signoff-top-groups`` runs the checks in the groups used here, one
 after the other.
+
+The top's figures were then written to ``runs/signoff.csv`` by ``signoff
+run signoff/kenyaite_noc.toml --record --only
+design,size,placement,power,slack,bench,parasitics`` (959 s): die
+117,684 um2, core 115,973 um2, 97,061 placed cells at 74.9%, 770.1 mW on
+the workload (717.9 mW of it in the partitions and landing macros, at
+their own run's and Liberty's figures, so an estimate), setup -790.1 ps and
+hold -592.7 ps. ``--only bench,goals`` passed the three goals (0.455 beats
+a port a cycle, 7 and 11 cycles), and ``--only levels`` failed, since the
+partition's own run says FAIL.
