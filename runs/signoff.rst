@@ -194,3 +194,12 @@ their own run's and Liberty's figures, so an estimate), setup -790.1 ps and
 hold -592.7 ps. ``--only bench,goals`` passed the three goals (0.455 beats
 a port a cycle, 7 and 11 cycles), and ``--only levels`` failed, since the
 partition's own run says FAIL.
+
+Not judged yet on the top: clocks, sdc, constrained and exceptions. Their
+group (``--only clocks,sdc,constrained,exceptions``, from 08:07) waits on
+one timing audit session for each mode at SS; in both full runs and in
+this group those sessions ran for over 75 minutes, and the group was
+stopped after 2 h 13 min to give the LVS run memory. They were started
+again one check at a time and were still in their audits when this record
+was written, so they have no verdict here. The clock figures through the
+hierarchy are in flat_timing.rst, and the pending row for clocks stands.
