@@ -68,6 +68,7 @@ just before that commit took them in.
 | DRC, partition | no class beyond a stock block's | 767 violations in 7 rules on M4, M5, V3 and V4, open | same run | 0f15114 |
 | DRC and LVS, top | clean | DRC: 4,212 markers in 24 rules in 247 of 1,232 windows; LVS: no verdict, the sign-off command was killed out of memory (42.9 GB) in its LVS check (a row with reason 'tool:'), open | `signoff run --only drc`, `--only lvs`, runs/signoff.rst | 7d2a34e |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical, record; 20 checks passed | same run | 0f15114 |
+| Top sign-off | SIGNOFF PASS | run in groups (whole runs killed out of memory): 17 checks passed; open: size, slack; failed: electrical, ir (reason 'tool:'), drc, levels; no verdict: lvs (killed out of memory, 'tool:'), routing (same), clocks, sdc, constrained and exceptions (still in their timing audits) | `make signoff-top-groups` groups, runs/signoff.rst | 7d2a34e |
 
 ## Status
 
