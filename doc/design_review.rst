@@ -221,7 +221,9 @@ came from the physical runs.
        late instead; moving the gates up their branches loaded the upper
        levels (runs/clock_tree.rst). The gates need a trunk of their own
        or fewer, larger gates in the adapters.
-     - runs/clock_tree.rst and signoff/pending.
+     - runs/clock_tree.rst and signoff/pending. Through the hierarchy on
+       the first routed top (``make flat-top`` at 7d2a34e): clk sinks from
+       824.4 to 1,533.2 ps at SS, skew 708.9 ps (runs/flat_timing.rst).
 
 The reviewers also recomputed, and found sound, the flit and bus widths, the
 pin counts per edge, the macro organisation and capacity, the latencies of 7
