@@ -124,7 +124,7 @@ crossings    PASS     9 of 9
 parasitics   PASS
 electrical   FAIL     3,151 pins over 0.32 ns of slew at SS (worst 1.169 ns), 317 over
                       their capacitance limit (worst 75.2 fF against 46.08 fF)
-slack        OPEN     func: setup -790.2 ps (SS, 2,603 endpoints), output setup
+slack        OPEN     func: setup -790.1 ps (SS, 2,603 endpoints), output setup
                       -269.3 ps, hold -592.7 ps (SS) and -406.8 ps (FF, 8,109
                       endpoints), pulse width -272.4 ps; shift: setup met, hold as func
 corners      PASS

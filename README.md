@@ -54,7 +54,7 @@ just before that commit took them in.
 | Top clock tree | insertion <= 595 ps, skew <= 100 ps | top flops' mean arrival 829.6 ps (700 to 1,050 ps at 3ab7220), partition pins 549.0 to 568.0 ps; setup -162.1 ps, hold -217.2 ps after repair, open | `make build/kenyaite_noc/4_cts.odb`, runs/clock_tree.rst | 915268a |
 | Top global route | no overflow | 402 gcells over capacity (514 in all, 313 on M6) | `make build/kenyaite_noc/5_grt.odb`, runs/routing.rst | 0a6ce04 |
 | Top detailed route | no violation | 36,348 violations after the first pass (25,541 in the adapter strip, 13,265 of them on M2), open | `make top-final`, runs/routing.rst | 7d2a34e |
-| Top timing after routing | no negative slack | flow's final report: setup -567.2 ps (2,681 endpoints), hold -592.7 ps (10,070); sign-off: setup -790.2 ps (func, SS, 2,603 endpoints), hold -592.7 ps (SS) and -406.8 ps (FF); no repair after the clock tree, open | same run; `signoff run signoff/kenyaite_noc.toml`, runs/signoff.rst | 7d2a34e |
+| Top timing after routing | no negative slack | flow's final report: setup -567.2 ps (2,681 endpoints), hold -592.7 ps (10,070); sign-off: setup -790.1 ps (func, SS, 2,603 endpoints), hold -592.7 ps (SS) and -406.8 ps (FF); no repair after the clock tree, open | same run; `signoff run signoff/kenyaite_noc.toml`, runs/signoff.rst | 7d2a34e |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition and 21 of 21 at the top on the routed databases | `make scan-final`, runs/scan.rst | 0f15114 and 7d2a34e |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | 296.4 to 398.5 ps (102.1 ps) at SS and 160.2 to 233.9 ps (73.7 ps) at FF, routed and extracted, open | `scripts/clock_insertion.tcl` (`make flat-quad`), runs/flat_timing.rst | 0f15114 |
 | Late change, north margin (R4) | no overflow | 139 gcells over capacity in the north margin and 96 in the east end margin (1,154 in all, base 402), open: the margins must widen | `make late-pins` on the routed top, runs/congestion.rst | ae3da4c on 7d2a34e |
