@@ -41,7 +41,7 @@ kenyaite_noc clock tree         clock tree    -162.1    -11,147.2   -217.2      
 kenyaite_noc global route       global route  -453.5    -121,605.7  -425.4        402       n/a     115,973   7d2a34e
 kenyaite_noc detailed route     first pass    n/a       n/a         n/a           402       36,348  115,973   7d2a34e
 kenyaite_noc final, extracted   final         -567.2    -234,799.1  -592.7        402       36,348  115,973   7d2a34e
-kenyaite_noc sign-off, groups   sign-off      -790.2    n/a         -592.7        n/a       4,212   115,973   7d2a34e
+kenyaite_noc sign-off, groups   sign-off      -790.1    n/a         -592.7        n/a       4,212   115,973   7d2a34e
 kenyaite_noc late pins (R4)     global route  n/a       n/a         n/a           1,154     n/a     115,973   ae3da4c
 noc_quad padding trial          first pass    n/a       n/a         n/a           0         37,510  15,365    trial on 0f15114
 ==============================  ============  ========  ==========  ============  ========  ======  ========  ========
