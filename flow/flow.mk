@@ -97,14 +97,13 @@ quad_view_env = env LEVEL=noc_quad OUT_DIR=build/noc_quad VIEW_DB=$(quad_view_db
 # flops clocked at the clk pin, and clk carries the whole unbuffered net
 # (1.4 pF). With QUAD_VIEWS=place the slow and fast views are rewritten as
 # if a partition tree stood behind the pin, with one BUFx12 input on clk.
-# At SS that is the scripted tree, its flops 280.4 to 333.4 ps after the pin
-# with a mean of 299.6 ps (clock tree stage at 75c7166, placement
-# parasitics), which the plan aligns on. The scripted tree has no FF figure
-# yet, so FF keeps the earlier routed tree's 160.2 to 233.9 ps (make
-# flat-quad at 0f15114). No stage reads the typical view, and no typical
-# figure was measured, so it stays as written.
-QUAD_TREE_SLOW := --min-latency 280.4 --max-latency 333.4 --mean-latency 299.6
-QUAD_TREE_FAST := --min-latency 160.2 --max-latency 233.9
+# That is the scripted tree of 449ee2c, its flops 270.1 to 329.5 ps after
+# the pin with a mean of 292.8 ps at SS, and 172.4 to 229.7 ps with a mean
+# of 188.4 ps at FF (global route stage of 449ee2c, placement parasitics,
+# one corner a session; runs/partition_closure.rst). The top aligns on
+# these means. No stage reads the typical view, so it stays as written.
+QUAD_TREE_SLOW := --min-latency 270.1 --max-latency 329.5 --mean-latency 292.8
+QUAD_TREE_FAST := --min-latency 172.4 --max-latency 229.7 --mean-latency 188.4
 QUAD_CLOCK_CAP := --clock-cap 1.1617
 quad_tree_settings := $(if $(filter place,$(QUAD_VIEWS)),$(QUAD_TREE_SLOW) $(QUAD_TREE_FAST) $(QUAD_CLOCK_CAP))
 
@@ -153,17 +152,22 @@ noc_quad_gds_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 noc_quad_gds_inputs :=
 kenyaite_noc_gds_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef build/noc_quad/views/noc_quad.lef
 kenyaite_noc_gds_inputs := build/noc_quad/6_final.gds
-# The partition's final database comes from the repair on its routed one.
+# Both levels' final databases come from the repair on their routed ones.
 noc_quad_routed_db := build/noc_quad/5_repair.odb
-kenyaite_noc_routed_db := build/kenyaite_noc/5_route.odb
+kenyaite_noc_routed_db := build/kenyaite_noc/5_repair.odb
+# A level whose input delays count from a register's clock pin repairs hold
+# once more at the fast corner alone after the tree (flow/common/hold_alone.tcl).
+noc_quad_hold_alone :=
+kenyaite_noc_hold_alone := fast
 
 # $(call late_rules,level)
 define late_rules
 build/$(1)/4_cts.key: build/$(1)/3_place.odb FORCE
-	$$(call stage_key,$$< $$($(1)_views) $$($(1)_sdc) $(openroad_common) flow/common/constraints.tcl flow/common/tree_constraints.tcl flow/common/scan_order.tcl flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+	$$(call stage_key,$$< $$($(1)_views) $$($(1)_sdc) $(openroad_common) flow/common/constraints.tcl flow/common/tree_constraints.tcl flow/common/scan_order.tcl flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(if $$($(1)_hold_alone),flow/common/hold_alone.tcl))
 
 build/$(1)/4_cts.odb: build/$(1)/4_cts.key
 	$$(call run_tool,$$(call late_env,$(1)) $$(OPENROAD) flow/common/cts.tcl,build/$(1)/logs/4_cts.log,$(1) clock tree)
+	$$(if $$($(1)_hold_alone),$$(call run_tool,env LEVEL=$(1) OUT_DIR=build/$(1) SDC_FILE=$$($(1)_sdc) CORNER=$$($(1)_hold_alone) HOLD_STAGE=4_cts $$(OPENROAD) flow/common/hold_alone.tcl,build/$(1)/logs/4_cts_hold.log,$(1) hold at $$($(1)_hold_alone) alone))
 
 build/$(1)/5_grt.key: build/$(1)/4_cts.odb FORCE
 	$$(call stage_key,$$< $$($(1)_views) $$($(1)_sdc) $(openroad_common) flow/common/constraints.tcl flow/common/tree_constraints.tcl flow/common/input_hold.tcl flow/common/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl $$(wildcard flow/$(1)/grt_capacity.tcl))

@@ -53,7 +53,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The detailed router stops after its first pass (iteration 0), so that the
-# first full pass of the top reaches a GDS and sign-off; what is left stands
-# in the sign-off run, and later passes continue from there.
-set route_end_iteration 0
+# The detailed router runs to the end of its passes, with no cap (the first
+# outline's route stopped after its first pass, at 7d2a34e).
