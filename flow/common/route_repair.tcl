@@ -1,31 +1,37 @@
 # Repair on the routed database with extracted parasitics at both corners,
-# then an incremental route of what the repair changed
+# by threshold-voltage swaps only
+#
+# A swap between the LVT, RVT and SLVT versions of a cell keeps its
+# footprint and pins, so the wires stay as they are and no net is routed
+# again. Repair that adds or resizes cells needs an incremental detailed
+# route, and that failed here: on the partition's routed database of
+# 7922ddc, after 450 cells were added or resized and their 817 nets lost
+# their wires, the detailed router counted over a million violations in
+# its first pass, in the repair session and in a fresh one, with and
+# without filler and with the guides of untouched nets kept or dropped,
+# and it ended with 1,708 nets broken that the repair had not touched
+# (runs/partition_closure.rst). A fresh session that rerouted 8 nets of the
+# unrepaired database ended its first pass with 16 violations. So hold and
+# slew are not repaired here, and what is left stands in the reports.
 source flow/common/libs.tcl
 source flow/common/reports.tcl
-source flow/common/input_hold.tcl
 set out $::env(OUT_DIR)
 
 read_db $out/5_route.odb
 set_dont_use $repair_dont_use
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 source $platform/setRC.tcl
 source flow/$::env(LEVEL)/clock.tcl
 source flow/common/tree_constraints.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 source flow/$::env(LEVEL)/route.tcl
-if {[info exists cell_padding]} {
-  set_placement_padding -global -left $cell_padding -right $cell_padding
-}
 
-# Incremental mode
-# The router takes the nets that repair makes only once this has started,
-# and it stopped with EST-0104 when started over estimated parasitics, so
-# it starts ahead of the extraction.
-remove_fillers
+# The resizer tells the global router of each swapped cell, and it crashed
+# in that call (GlobalRouter::addDirtyNet) with no global route in the
+# session, so the router's incremental mode is opened first. Its routes
+# change no wire of the database.
 global_route -start_incremental
 
 # Extracted parasitics
-# The port loads are timed right only once the SPEF is read after them.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_route.spef
@@ -36,121 +42,43 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Connections before the repair
+# Masters before the repair
 set block [ord::get_db_block]
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [$inst getMaster]
 }
-set connections [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
+set before_count [llength [$block getInsts]]
 
-# Repair
-# Only new and resized cells may move, so every other cell is locked while
-# they are legalised.
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-if {[info exists input_hold_cell]} {
-  pad_input_hold $input_hold_cell $input_hold_step $hold_margin $input_hold_setup_margin 4 {}
-}
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement {*}$legalise_options
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+# Setup by swaps alone
+repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100
 
-# Wires to route again
-# A net loses its wires when it is new, when its pins changed (buffering,
-# pin swaps, cloning, removed buffers) or when one of its cells moved or
-# changed size.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set stale [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-  if {!$stale} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        set stale 1
-        break
-      }
-    }
-  }
-  if {$stale} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-# Nets that the router left in a violation lose their wires as well, so
-# that the incremental route takes them afresh.
-set stream [open $out/reports/5_route_drc.rpt]
-foreach line [split [read $stream] "\n"] {
-  if {![string match "srcs:*" [string trim $line]]} {
-    continue
-  }
-  foreach token [regexp -all -inline {net:\S+} $line] {
-    set name [string range $token 4 end]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-close $stream
-utl::info FLW 130 "repair after routing: [dict size $changed] cells added or resized, $rerouted nets routed again"
 global_route -end_incremental {*}$route_options
 
-# Filler and decap in every row gap, ahead of the route as in the global route stage
-set fillers {}
-foreach vt $vt_list {
-  set tag [string map {VT ""} $vt]
-  foreach size {x10 x6 x4 x2 x1} {
-    lappend fillers DECAP${size}_ASAP7_75t_$tag
-  }
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+# Nothing added or removed, and every changed cell keeps its footprint
+if {[llength [$block getInsts]] != $before_count} {
+  utl::error FLW 137 "repair after routing changed the cell count from $before_count to [llength [$block getInsts]]"
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    utl::error FLW 138 "repair after routing added $name"
+  }
+  set old [dict get $masters $name]
+  set new [$inst getMaster]
+  if {$old ne $new} {
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      utl::error FLW 139 "$name changed from [$old getName] to [$new getName], another footprint"
+    }
+    incr swapped
+  }
+}
+utl::info FLW 130 "repair after routing: $swapped cells swapped to another threshold voltage, no net routed again"
 
-# Incremental detailed route
-detailed_route -output_drc $out/reports/5_repair_drc.rpt -verbose 1
-set violations 0
-set stream [open $out/reports/5_repair_drc.rpt]
-foreach line [split [read $stream] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $stream
-utl::info FLW 131 "detailed route after repair: $violations violations left"
+# Reports
+report_worst_slack -max
+report_worst_slack -min
+report_stage 5_repair $out/reports
 check_antennas -report_file $out/reports/5_repair_antennas.txt
 write_db $out/5_repair.odb
