@@ -358,6 +358,64 @@ incremental global route, and stopped before the detailed route by design.
 The partition's views for the top (one corner a session, no driving cell
 on any input from b89171a) have not been written from a final database.
 
+Repair after routing: the incremental route fails, swaps stand in
+------------------------------------------------------------------
+
+The repair stage started at 01:22 on the second run's routed database did
+not finish before the stop, and was started again at 02:41 (``make
+THREADS=8 ROUTE_THREADS=8 build/noc_quad/6_final.gds`` at b43c3b2). Its
+repair repeated the figures above exactly, and the incremental detailed
+route then counted 1,077,264 violations at 30% of its first pass and
+1,722,592 at 60%; it was stopped. Every later trial ran the repair
+scripts of this branch on the same routed database (``5_route.odb`` of
+the 7922ddc flow files) in a scratch folder, at four to six threads:
+
+==============================================  =====================================
+Trial                                           First pass of the detailed route
+==============================================  =====================================
+Repair, guides kept only on the 1,101 nets      1,077,308 at 30%, stopped
+without wires, filler and decap placed again
+The same, filler placed after the route         1,077,264 at 30%, stopped
+The repaired database routed in a fresh         1,077,264 at 30%, 1,723,247 at
+session                                         60%, killed by the kernel (memory)
+The repaired database, fresh session, first     2,373,315 at 90%; the router then
+pass only                                       reported 1,708 nets broken
+Unrepaired database, wires of 9 nets taken      12 to 13 up to 60% (stopped)
+off, guides kept only on them
+The same, after remove_fillers                  16 after the pass, every net routed
+==============================================  =====================================
+
+Of 400 of the 1,708 broken nets, 338 had their wires and the same pins as
+before the repair and touched no changed cell (62 names did not match in
+the script). So the router, once the repaired cells and nets were in,
+ripped up and failed to restore nets that the repair had not touched; the
+cause inside the router was not found. The repair's own changes were
+modest: 282 cells added, 168 resized, 46 moved (at most 8.8 um). The
+incremental global route ended with congestion (GRT-0115), and the
+guides of the 16 widest rerouted nets spanned 87 to 156 um (half the
+perimeter), among them 2-pin nets at 108 to 121 um, detours on a die of
+126 um. Until
+that is solved, the repair stage (``flow/common/route_repair.tcl`` at
+7d94133) repairs setup by threshold-voltage swaps only, which keep each
+cell's footprint and pins, so no wire changes; it stops if the cell count
+or a footprint changes. On the same routed database with extracted
+parasitics at both corners:
+
+.. code-block:: text
+
+   worst slack max -80.68
+   worst slack min -16.72
+       final |       0 |     261 |        0 |      0 |     0 |    +0.0% |  -37.636 |     -133.1 |    -3833.4 |    375 | u_rsp1/out_flit\[422\]_reg/D
+   [INFO RSZ-0051] Resized 261 instances: 0 up, 0 up match, 0 down, 261 VT
+   [INFO FLW-0130] repair after routing: 261 cells swapped to another threshold voltage, no net routed again
+
+Setup went from -80.7 ps to -37.6 ps (375 endpoints), with hold at
+-16.7 ps and the 11 slew misses left as they were. A first version of the
+stage also upsized the driver of every clock net with a sink over 60 ps
+at SS, as a stand-in for the sign-off's 60 ps at TT; on this routed tree
+that was 1,176 nets (1,061 drivers), far more than the TT limit asks, so
+it was taken out before any route. The clock slew at TT stays open.
+
 Utilisation and hold cells
 --------------------------
 
