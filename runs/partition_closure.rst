@@ -416,6 +416,41 @@ at SS, as a stand-in for the sign-off's 60 ps at TT; on this routed tree
 that was 1,176 nets (1,061 drivers), far more than the TT limit asks, so
 it was taken out before any route. The clock slew at TT stays open.
 
+Sign-off run on the second route
+--------------------------------
+
+The second route's database with the swap-only repair (the trial above)
+went through the final stage and the GDS (``flow/common/final.tcl`` and
+``flow/common/gds.sh`` run by hand in a checkout at 7d94133, since the
+build folder's keys belong to the older flow files) and ``signoff run
+signoff/noc_quad.toml -j 6`` (41 minutes, 07:00 to 07:41). It was not run
+with ``--record``, so runs/signoff.csv keeps the figures of 0f15114.
+
+.. code-block:: text
+
+   SIGNOFF FAIL noc_quad (not signed off): 19 passed; failed: parasitics, record; open: routing, ir, drc, lvs, sl...
+   OPEN  routing   649 of 44079 signal nets open: l2_req_flit[103] (input617/A on M1 ... does not reach port ...)
+                   Corner_Spacing M2 1246, M3 5818, M4 2440
+   OPEN  lvs       649 nets open; 12 wires, vias or pins of the database missing from the GDS
+   OPEN  drc       M2.S.6 327, M3.S.6 1451, V1.M2.EN.2 8164
+   OPEN  slack     setup -9.5 ps SS (3 endpoints), output setup -5.5 ps (4),
+                   hold -54.6 ps SS / -42.3 ps TT / -34.0 ps FF (l2_req_flit into the ingress registers)
+   OPEN  clocks    slew 85.156 ps at TT (at most 60) on 6 of 9861 pins; port register skew passes
+   OPEN  electrical 107 pins over the slew limit at SS (worst 0.843 ns), 77 at TT
+   OPEN  ir        drop/VSS 2.044 % (at most 2); VDD passes
+   FAIL  parasitics 649 of 44055 loaded nets with no or partial parasitics
+   PASS  equiv, crossings, constrained, sdc, exceptions, gatesim, mutants, power, placement, size, grid, ...
+
+Against the run of 0f15114 the converged route took setup from -74.3 ps
+to -9.5 ps, the IR drop from 5.33% to 2.04%, and the router's own count
+from 21,754 to 1; port register skew now passes, and constrained, sdc and
+exceptions reached a verdict (PASS) within the run. What the router's
+count does not show, the command's own trace does: 649 open nets, many of
+them l2_req_flit input nets whose input buffer does not reach its port,
+and corner spacing and via enclosure on M2 and M3 in the thousands. Their
+cause was not traced; the open nets' count equals that of the nets
+without parasitics, but the two lists were not compared.
+
 Utilisation and hold cells
 --------------------------
 

@@ -100,28 +100,28 @@ the wrapping links at a53012f (finding T1). Equivalence has not run on
 either, since it needs final netlists. The first full pass took both levels to a routed database
 and GDS with the sign-off command run on each (runs/signoff.rst).
 
-In progress: the partition of record (scripted tree, M5-only grid fed at
-the via stacks, cell padding) has a routed database from its second detailed
-route, with one router violation left, and its repair after routing had
-not finished at the stop. A newer
-tree for the partition (one leaf level under each gate, register files on
-their own branch) brings utilisation to 59.6% at global route and is not
-routed yet. The top, with the answers to review findings T1 to T7 (a second
-credit register on the two wrapping links, `noc_regs` held near the middle,
-the stacks 2 um lower, the trunk aligned on the flops behind the links),
-reaches global route with no overflow once the router sees M6 over the
-partitions at its real track count, and meets setup and hold at SS there
-on the placed partition's views. The late change's repair now sees the
-links only and meets the new input budgets on a trial top.
+In progress: the partition's second route (flow files of 7922ddc) ended
+with one router violation, and its sign-off run after a swap-only repair
+reads setup -9.5 ps, hold -54.6 ps on the l2_req inputs, IR 2.04%, and 649
+open nets with thousands of M2 and M3 corner-spacing markers that the
+router did not count (runs/partition_closure.rst). Repair after routing now
+swaps threshold voltages only: an incremental detailed route after added or
+resized cells broke untouched nets in every trial, so hold, slew and the
+last router violations are not repaired after routing. The newer partition
+tree (449ee2c, 59.6% at global route) is in its detailed route, at 6
+violations after 32 passes. The top, rebuilt on that tree's views with hold
+repaired at FF alone after its tree, meets setup and hold at each corner
+alone at global route (runs/top_closure.rst); its uncapped detailed route
+was stopped at half its first pass, since beside the partition's route the
+47 GB machine could not hold it.
 
-Open: the partition's route convergence, then its repair, DRC, LVS and
-sign-off; its newer tree's clock slew (68.2 ps at TT on 7 pins) and hold
-at FF; the top's hold at FF (-10.2 ps), its detailed route and sign-off on
-the final partition views; insertion and skew through the hierarchy on
-routed databases; the late change's moved outputs (-74.1 ps at SS, review
-T3) and everything of it on routed bases, `make handoff` and the release
-run; and the timing checks clocks, sdc, constrained and exceptions on a
-routed top.
+Open: the partition's open nets and corner spacing, hold on the l2_req
+inputs, clock slew at TT, and an incremental route that works after
+repair; the newer tree's route, repair and sign-off; the top's detailed
+route and sign-off on final partition views; insertion and skew through
+the hierarchy on routed databases; the late change's moved outputs
+(-74.1 ps at SS, review T3) and everything of it on routed bases, `make
+handoff` and the release run.
 
 ### Where the sign-off command cannot serve the top
 
