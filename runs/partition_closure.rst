@@ -451,6 +451,63 @@ and corner spacing and via enclosure on M2 and M3 in the thousands. Their
 cause was not traced; the open nets' count equals that of the nets
 without parasitics, but the two lists were not compared.
 
+Sign-off run with every wire kept
+---------------------------------
+
+The 649 open nets of the run above had no wire at all in ``5_repair.odb``
+and ``6_final.odb``, while each had one in the routed ``5_route.odb`` (an
+odb script counted nets with pins and no wire: 0 in the routed database,
+649 after the repair stage, ``l2_req_flit[103]`` among them). The stage
+opens the global router's incremental mode for the resizer, and that mode
+dropped the detailed wires of the nets on the swapped cells. The stage of
+9149626 keeps the resizer's session for timing only: it reads
+``5_route.odb`` a second time into its own database, makes the same swaps
+there with odb alone, stops (FLW-0142) if the set of nets with wires
+changes, and writes that copy. On the same routed database (the 7922ddc
+flow files) it swapped the same 261 cells (setup -80.7 to -37.6 ps with
+extracted parasitics at both corners, as before) and wrote 44,055 wired
+nets, with no net left without a wire by the same odb count. A copy of the
+stage that destroyed the wire of ``l2_req_flit[103]`` in the written copy
+stopped with ``[ERROR FLW-0142] the swaps changed the wired nets: 44055
+before, 44054 after``.
+
+That database went through ``flow/common/final.tcl`` and
+``flow/common/gds.sh`` by hand in a checkout at 9149626 (the build
+folder's keys belong to other flow files) and then ``signoff run
+signoff/noc_quad.toml -j 5`` there (14:25 to about 15:25, beside the newer
+tree's detailed route at eight threads). It was not run with
+``--record``, and the checkout had no copy of the locked limits, so the
+lock check read N/A.
+
+.. code-block:: text
+
+   SIGNOFF FAIL noc_quad (not signed off): 19 passed; failed: drc, lvs, parasitics;
+     open: routing, ir, slack, clocks, electrical, record
+   FAIL  lvs, drc, parasitics  only 'nothing fails under the pending row: remove the row'
+   OPEN  routing    Metal_Spacing/M4: 1 (u_rob/u_ram_lo of g_port[2] and rsp2_out_flit[316] at 72.544 97.212 um)
+   OPEN  slack      setup -26.8 ps SS (166 endpoints), output setup -11.5 ps (8),
+                    hold -21.1 SS / -21.2 TT / -22.6 ps FF (l2_req_flit into the ingress registers)
+   OPEN  clocks     slew 86.4 ps at TT on 6 of 9,861 pins
+   OPEN  electrical 110 pins over the slew limit at SS (worst 0.853 ns), 77 at TT, 129 at FF
+   OPEN  ir         drop/VSS 2.044 % (at most 2)
+   figures: wire_length_um=4.764e+05 power_mw=104.44 setup_slack_ns=-0.026768 hold_slack_ns=-0.022646
+
+With the wires back, the open nets, the corner spacing on M2 to M4 (9,504
+in the run above), the DRC classes M2.S.6, M3.S.6 and V1.M2.EN.2 and the
+missing parasitics are all gone; LVS, DRC (on the 36 windows that the
+deck drew) and parasitics pass but for their pending rows, which were
+removed. What is left of the routing check is the router's own last
+violation. Setup reads worse than in the run above (-26.8 against
+-9.5 ps), since the 649 nets now have parasitics; hold reads better
+(-22.6 against -54.6 ps). The flow's own final report on the same
+database read setup -26.2 ps and hold -22.1 ps.
+
+An own ``drt::check_drc`` over the same strip as the command's first
+routing tile, run on the earlier ``6_final.odb`` as read from disk, gave
+75,989 markers, shorts among them, against the router's 1; its setup
+(guides and layer limits as written) differs from the command's, and the
+comparison was dropped as inconclusive.
+
 Utilisation and hold cells
 --------------------------
 

@@ -101,21 +101,25 @@ either, since it needs final netlists. The first full pass took both levels to a
 and GDS with the sign-off command run on each (runs/signoff.rst).
 
 In progress: the partition's second route (flow files of 7922ddc) ended
-with one router violation, and its sign-off run after a swap-only repair
-reads setup -9.5 ps, hold -54.6 ps on the l2_req inputs, IR 2.04%, and 649
-open nets with thousands of M2 and M3 corner-spacing markers that the
-router did not count (runs/partition_closure.rst). Repair after routing now
-swaps threshold voltages only: an incremental detailed route after added or
-resized cells broke untouched nets in every trial, so hold, slew and the
-last router violations are not repaired after routing. The newer partition
-tree (449ee2c, 59.6% at global route) is in its detailed route, at 6
-violations after 32 passes. The top, rebuilt on that tree's views with hold
-repaired at FF alone after its tree, meets setup and hold at each corner
-alone at global route (runs/top_closure.rst); its uncapped detailed route
-was stopped at half its first pass, since beside the partition's route the
-47 GB machine could not hold it.
+with one router violation. Its sign-off run after the swap-only repair of
+9149626, which now writes every wire back, passes LVS, DRC and parasitics
+and leaves setup -26.8 ps, hold -22.6 ps at FF on the l2_req inputs, IR
+2.044% on VSS, clock slew 86.4 ps at TT on 6 pins, 110 slew pins at SS and
+the router's one M4 spacing violation (runs/partition_closure.rst, 'Sign-off
+run with every wire kept'; not run with --record). The 649 open nets and the
+corner spacing of the run before came from wires that the repair stage had
+dropped. Repair after routing swaps threshold voltages only: an incremental
+detailed route after added or resized cells broke untouched nets in every
+trial, so hold, slew and the last router violations are not repaired after
+routing. The newer partition tree (449ee2c, 59.6% at global route) was
+routed again and stayed at 5 violations from pass 28 past pass 33. The top,
+rebuilt on that tree's views with hold repaired at FF alone after its tree,
+meets setup and hold at each corner alone at global route
+(runs/top_closure.rst); its uncapped detailed route was stopped at half its
+first pass, since beside the partition's route the 47 GB machine could not
+hold it.
 
-Open: the partition's open nets and corner spacing, hold on the l2_req
+Open: the partition's setup and hold on the l2_req
 inputs, clock slew at TT, and an incremental route that works after
 repair; the newer tree's route, repair and sign-off; the top's detailed
 route and sign-off on final partition views; insertion and skew through
