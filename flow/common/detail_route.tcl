@@ -14,6 +14,10 @@ set detail_options {}
 if {[info exists route_end_iteration]} {
   lappend detail_options -droute_end_iter $route_end_iteration
 }
+# The router writes where its markers are only at its end, unless it is
+# asked for a report every few passes: those show where a route stalls
+# while it still runs.
+lappend detail_options -drc_report_iter_step 4
 detailed_route -output_drc $out/reports/5_route_drc.rpt {*}$detail_options -verbose 1
 
 # Violations left by the router
