@@ -725,3 +725,126 @@ What failed or is unchecked
   with the changed common files (``scan_order.tcl``, the register file
   branch option of ``cts.tcl`` and the port buffer setting of
   ``global_place.tcl``, whose default stays BUFx4).
+
+Input register hold and clock tree trials at global route
+---------------------------------------------------------
+
+The build folder was empty at the start of this work (a new machine), so
+the partition was rebuilt from synthesis at 7e7b6d7, whose partition flow
+files equal those of 449ee2c apart from the detailed route's report step
+(``make THREADS=8 build/noc_quad/5_grt.odb``: synthesis 58 s, floorplan
+32 s, global placement 163 s, placement 38 s, clock tree 187 s, global
+route 425 s). It repeated run 4 above: 423 hold buffers in the tree stage
+(59.09%, 39,453 cells), and at global route 0 gcells over capacity, setup
++0.1 ps, hold -22.9 ps at FF on 198 endpoints (``l2_req_flit[285]`` into
+``g_port[3].u_ingress/buf_flit[69]_reg``) and 323 input delay buffers
+(202, 94 and 27 in three rounds).
+
+Cause of the input hold misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch session read the global route's database, routed it again in
+the session (``global_route`` with the level's settings, see the last
+item below) and listed, for every ``l2_req`` endpoint that misses hold at
+FF, its hold slack, its setup slack at SS and the delay buffers already on
+its path:
+
+=====================================  =========================
+Figure                                 Value
+=====================================  =========================
+Endpoints missing hold at FF           178
+Worst                                  -21.9 ps hold with 35.0 ps
+                                       of setup at SS (2 buffers)
+Delay buffers on the path: 0/1/2/3     39 / 65 / 47 / 27
+Setup slack at SS under 20 ps          49
+Setup slack at SS 20 to 35 ps          122
+=====================================  =========================
+
+A BUFx2 adds about 25 ps at SS for about 12 ps at FF, so the last 20 ps of
+hold at FF would cost about 45 ps of setup at SS, and the 650 ps budget
+leaves 35 ps. The data path is only the port buffer and its wire; what
+sets the window is the capture register's clock against the reference
+register's. On the tree stage's database (placement parasitics) the worst
+path's capture register came 41 ps after the reference register at FF and
+22 ps before it at SS: the reference sits below a clock gate, a chain of
+cells, while the ingress registers sit on the free branch, whose long
+leaf nets (clkbuf_2_0_0_clock_flops drove 50.8 fF, 27 ps of wire delay,
+85 ps of slew) scale less between the corners than cells do. The group
+means were balanced at both corners (free flops +2.0 ps at SS and +1.2 ps
+at FF from the mean of all 9,861 flops); the spread inside each group is
+what misses.
+
+Trials
+~~~~~~
+
+Each trial ran the tree and global route stages from the same placement
+(``make THREADS=4 build/noc_quad/5_grt.odb`` in a scratch checkout of
+7e7b6d7 with a changed ``flow/noc_quad/clock.tcl``). Offsets are from the
+mean clock arrival of all flops, with the level's global route run again in
+a scratch session (routed), except where marked placement.
+
+==========================================  ===========  ========  =====================  ============
+Trial                                       Tree hold    Util.     Global route: setup,   Clock pins
+                                            buffers      (tree)    hold at FF (endpoints) over 60 ps
+                                                                                          at TT, routed
+==========================================  ===========  ========  =====================  ============
+Base (7e7b6d7)                              423          59.09%    +0.1, -22.9 (198)      46 (107.4)
+1: input registers on a branch of their     1,005        59.17%    +0.4, -34.7 (346)      not read
+own, 25 ps ahead of the target
+4: leaves at most 45 um across              305          59.17%    +0.4, -34.7 (275)      8 (65.3)
+7: leaves at most 35 um and 18 fF           274          59.26%    -14.1, -34.3 (436)     0 (59.6)
+8: as 7, tree builder clusters of 16        8            59.32%    +0.1, -66.0 (470)      not read
+sinks and 30 um
+==========================================  ===========  ========  =====================  ============
+
+* Trial 1 put the 331 registers that an input port reaches through
+  buffers alone on a branch of their own, brought 25 ps ahead of the
+  balance target. With placement parasitics they came -31.2 ps at SS
+  (-41.2 to -19.0) and -22.1 ps at FF from the mean; routed, only
+  -14.2 ps (-26.7 to +2.3) and -11.3 ps (-24.6 to +8.7). The worst hold
+  path was then ``l2_req_flit[133]`` into ``g_port[1].u_ingress``, whose
+  leaf from the tree builder (BUFx8) drove 26.2 fF with 31.2 ps of wire
+  delay and 94.7 ps of slew at FF.
+* A second ``clock_tree_synthesis`` call in the same session, for that
+  branch alone with small clusters, stopped with CTS-0065 ("Normalized
+  values in the LUT should be in the range [1, 1023]").
+* Splitting the branch's leaves to 20 um (tree only, routed) gave -21.6 ps
+  at SS (-47.4 to -6.6) and -17.5 ps at FF (-35.0 to -4.3): the earliest
+  past the sign-off's 41.65 ps port register limit and the latest still
+  late. With the branch limited to the ``l2_req`` registers (288) their
+  routed spread was 61 ps at SS, ports 0 and 1 late (up to +32 ps) and
+  ports 2 and 3 early (down to -29 ps), since those registers lie 50 to
+  70 um apart across the core.
+* Trials 4 and 7 limit the span of each leaf under the clock gates. They
+  clear the clock slew at TT with routed parasitics (46 pins over 60 ps,
+  worst 107.4 ps, in the base; 0 in trial 7, worst 59.6 ps on a leaf of
+  the tree builder's with 30 flops), and cut the tree's hold buffers, but
+  hold at global route got worse: ``l2_req`` of port 1 and
+  ``peer1_rsp_in_flit`` into ``u_rsp2/g_input[1]`` (-31.9 ps in trial 7).
+* In trial 8 the tree stage's hold repair inserted 8 buffers for 4,074
+  endpoints (RSZ-0064), after setup at -10.7 ps; the global route's
+  repair then left -66.0 ps. Why repair stops there was not traced.
+
+None of the trials went into the flow: each one that moved the input
+registers or the leaves shifted which input registers come late, and hold
+at global route got worse in all of them. The leaf span limit is the fix
+for the clock slew at TT once hold is met another way.
+
+What was learned, what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A scratch session that reads the written guides (``read_guides``) and
+  then ``estimate_parasitics -global_routing`` gets no wire on the clock
+  nets: ``clock_trunk`` read 0.00 fF of wire, against 12.32 fF with
+  placement parasitics and 12.88 fF after ``global_route`` in the session.
+  Its figures (insertion about 200 ps at SS) were thrown away; the routed
+  figures above come from sessions that route again.
+* With routed parasitics the mean insertion was 287 to 298 ps at SS and
+  187 to 197 ps at FF in the base, trial 1 and the two branch variants
+  (not read in trials 4, 7 and 8), near the placement estimate
+  (273 ps and 176 ps in the base), but the spread inside the tree
+  builder's branches differs by up to 30 ps from the placement estimate,
+  on which the balance is done.
+* Open: the input registers need a clock that is early at FF without
+  being early at SS beyond the 41.65 ps port register limit, or a tree
+  balanced on routed parasitics. Neither was tried.
