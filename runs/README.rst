@@ -83,6 +83,9 @@ noc_quad input register branch  global route  0.4       0.0         -34.7       
 noc_quad leaves within 45 um    global route  0.4       0.0         -34.7         0         n/a     15,365    trial on 7e7b6d7
 noc_quad leaves 35 um, 18 fF    global route  -14.1     -15.0       -34.3         0         n/a     15,365    trial on 7e7b6d7
 noc_quad CTS clusters 16, 30 um global route  0.1       0.0         -66.0         0         n/a     15,365    trial on 7e7b6d7
+noc_quad stack pads on grid     global route  0.0       0.0         -16.0         0         n/a     15,365    trial on 7e7b6d7
+noc_quad detailed route         49 passes     n/a       n/a         n/a           0         0       15,365    7e7b6d7
+noc_quad sign-off, clean route  sign-off      -28.5     -1,602.0    -15.1         n/a       0       15,365    7e7b6d7
 noc_quad route, 449ee2c tree    33+ passes    n/a       n/a         n/a           0         5       15,365    2d2acce
 ==============================  ============  ========  ==========  ============  ========  ======  ========  ========
 
@@ -164,7 +167,8 @@ Records
 Pictures: ``noc_quad_place.png`` and ``kenyaite_noc_place.png`` (cells grey,
 macros and partitions blue), and the partition's congestion maps
 ``noc_quad_congestion_placement.png`` and ``noc_quad_congestion_routing.png``,
-the routed partition ``noc_quad_route.png`` (M2 to M5 from its GDS,
+the routed partition ``noc_quad_route.png`` (M2 to M5 from the GDS of the
+clean route of 7e7b6d7,
 drawn by ``$PYTHON_EXE flow/common/gds_image.py build/noc_quad/6_final.gds
 runs/noc_quad_route.png 800``), and the routed top ``kenyaite_noc_route.png``
 (from its GDS in the same way, see routing.rst), and

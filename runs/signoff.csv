@@ -11,18 +11,19 @@ kenyaite_noc,period_ns,0.833
 kenyaite_noc,power_mw,770.143
 kenyaite_noc,setup_slack_ns,-0.790148
 kenyaite_noc,synth_cells,66215
-noc_quad,bench_cycles,3029
-noc_quad,bench_read_beats_per_port_cycle,0.455
+noc_quad,bench_cycles,3041
+noc_quad,bench_read_beats_per_port_cycle,0.421
 noc_quad,bench_request_latency_cycles,7
 noc_quad,bench_response_latency_cycles,11
-noc_quad,cell_area_um2,7345.32
+noc_quad,cell_area_um2,6835.94
 noc_quad,core_area_um2,15365.3
 noc_quad,die_area_um2,15912.3
 noc_quad,excepted_endpoints,0
 noc_quad,exceptions,2
-noc_quad,hold_slack_ns,-0.036039
+noc_quad,hold_slack_ns,-0.015073
 noc_quad,period_ns,0.833
-noc_quad,power_mw,106.494
-noc_quad,setup_slack_ns,-0.074268
+noc_quad,power_mw,102.471
+noc_quad,setup_slack_ns,-0.028521
 noc_quad,synth_cells,34001
-noc_quad,wire_length_um,476995
+noc_quad,timed_endpoints,44068
+noc_quad,wire_length_um,466989

@@ -42,14 +42,14 @@ just before that commit took them in.
 | No control output unknown after reset (R6) | none | none in 2,558 clk and 211 reg_clk samples | `make four-state` | 76d7447 |
 | Partition cells | about 30,000 | 36,751 placed, 42,077 with the clock tree, 42,642 routed (34,009 synthesised at FLIT_BUFFER_DEPTH 3, runs/sizing.rst) | `make build/noc_quad/4_cts.odb`, `make quad-final` | cf9e54c, 0f15114 |
 | Partition placed slack | >= -42 ps | -4.0 ps (TNS -7.8 ps), 36,724 cells, in the rebuild with the new grid and cell padding (-3.8 ps at e84a060 before) | `make THREADS=8 build/noc_quad/3_place.odb`, runs/partition_closure.rst | b89171a |
-| Partition utilisation | 56% (check range 54 to 60%) | 59.6% after global route (PASS) with one leaf level under each gate, 403 BUFx12 and 80 BUFx8 clock buffers (1,240 BUFx12 before), register files on their own branch and 2,320 hold cells (3,422 before); its clock slew of 68.2 ps at TT on 7 pins (limit 60 ps) and hold -22.9 ps at FF are open, and it is not yet routed. The routed partition of record has the tree of 7922ddc at 62.1% after global route (FAIL) | `make THREADS=4 build/noc_quad/5_grt.odb`, `scripts/check_floorplan.tcl`, runs/partition_closure.rst | 449ee2c; 7922ddc |
+| Partition utilisation | 56% (check range 54 to 60%) | 59.6% on the routed and repaired partition (FLOORPLAN PASS, 40,247 cells, 22.5% SLVT), with one leaf level under each gate and the register files on their own branch | `scripts/check_floorplan.tcl` on `build/noc_quad/6_final.odb`, runs/partition_closure.rst | 7e7b6d7 |
 | SLVT share, partition | <= 28% of cells | 20.9% placed, 19.3% after global route and routed (42,634 cells) | same runs | cf9e54c, 0f15114 |
 | Partition global route | no overflow | 0 gcells over capacity; setup -10.3 ps (6 endpoints), hold -17.3 ps at FF (163 endpoints) after repair with routed parasitics and delay buffers behind the `l2_req` inputs (setup -69.8 ps, hold -43.3 ps at cf9e54c before) | `make THREADS=8 build/noc_quad/5_grt.odb`, runs/partition_closure.rst | 7922ddc |
-| Partition detailed route | no violation | second run from the same global route: 33,832 violations in the first pass, 1 from pass 33 on, and 1 left when the router ended (an M4 spacing at a register file's pins), 0 antenna violations, in 17,968 s at peak 24.5 GB (the first run ended in its eleventh pass at 370 with the work session that started it; 21,754 after three passes at 0f15114); the repair stage, which reroutes that net, had not finished at the stop, open | `make THREADS=8 ROUTE_THREADS=8 build/noc_quad/6_final.gds`, runs/partition_closure.rst | 9aff282 (partition flow files of 7922ddc) |
-| Partition timing after routing, flow's repair | no negative slack | on the second route's extracted wires: setup -80.7 ps and hold -16.7 ps before repair, 11 slew misses (worst 879 ps); after repair setup +0.04 ps before the reroute of 817 nets, hold -16.7 ps left on port 0's `l2_req_flit` registers; the reroute, final stage and sign-off run had not finished at the stop, open | `make THREADS=8 ROUTE_THREADS=8 build/noc_quad/6_final.gds` (repair stage), runs/partition_closure.rst | 9aff282 with b43c3b2 |
-| Partition sign-off, setup and hold | no negative slack | setup -74.3 ps (806 endpoints, func, SS); hold -36.0 ps at SS and -31.6 ps at FF on `l2_req_flit` inputs, open | `make signoff-quad`, runs/signoff.rst | 0f15114 |
-| Partition sign-off, slew | within the library limit | 245 pins over 0.32 ns at SS (worst 0.468 ns), open | same run | 0f15114 |
-| Partition sign-off, LVS | no short or open | 718 shorts from the router's violations, open | same run | 0f15114 |
+| Partition detailed route | no violation | 0 violations after 49 passes, no antenna violation, 466,989 um of wire, 3 h 33 min at ten threads, 24.5 GB at peak; from iteration 28 its last 5 or 6 markers lay beside one strap pair's via stacks in `u_rsp1` (the route of 7922ddc ended with 1) | `make THREADS=8 ROUTE_THREADS=10 build/noc_quad/5_route.odb`, runs/partition_closure.rst | 7e7b6d7 |
+| Partition timing after routing, flow's repair | no negative slack | 128 threshold-voltage swaps, every wire kept; setup -18.0 ps at extraction after them; the final stage's report: setup -28.8 ps, hold -15.1 ps; hold and slew are not repaired after routing, open | `make THREADS=8 ROUTE_THREADS=10 build/noc_quad/6_final.gds`, runs/partition_closure.rst | 7e7b6d7 |
+| Partition sign-off, setup and hold | no negative slack | setup -28.5 ps (326 endpoints, `peer2_rsp_out_credit` into `u_rsp1` output registers, func, SS); hold -2.4 ps at SS, -8.2 ps at TT (`l2_req_flit` into the ingress registers) and -15.1 ps at FF (121 endpoints, a scan path in `u_rsp1` and `l2_req_flit`); output setup met, open | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
+| Partition sign-off, slew | within the library limit | 34 pins over 0.32 ns at SS (worst 0.357 ns), 16 at TT, 32 at FF, open | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
+| Partition sign-off, LVS and routing | no short or open | LVS PASS and routing PASS (no open, short or router marker) | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
 | Top cells (own logic) | about 63,000 estimated (corrected from 19,000, doc/plan.rst, Top cell count), 126,000 allowed | 62,736 synthesised (buffers and ties aside), 78,457 placed; size PASS | `signoff run signoff/kenyaite_noc.toml --only lock,size` at fc313a2, `make THREADS=6 build/kenyaite_noc/3_place.odb` | 76d7447, 915268a |
 | Top placed slack | >= -42 ps | -14.2 ps (TNS -14.2 ps, one endpoint) with the routed partition's views | same run, runs/placement.rst | 915268a |
 | Top placed slack, revised outline | >= -42 ps | -22.3 ps on 74,253 cells with the placed partition's views carrying the routed partition's insertion; FLOORPLAN PASS with clock_pin measured from the middle of the row of partitions (-0.49 um; it failed at 5.46 um from the die centre at d4346d0) | `make THREADS=4 QUAD_VIEWS=place build/kenyaite_noc/3_place.odb`, `make check-floorplan-top`, runs/top_closure.rst | ef0c5ea |
@@ -63,7 +63,7 @@ just before that commit took them in.
 | Top detailed route | no violation | 41,661 violations after the first pass by the router's own count (its report file keeps 36,348; 25,541 of those in the adapter strip), 7,577 of them shorts, open | `make top-final`, `make route-markers`, runs/routing.rst, runs/signoff.rst | 7d2a34e, b2fdf84 |
 | Top timing after routing | no negative slack | flow's final report: setup -567.2 ps (2,681 endpoints), hold -592.7 ps (10,070); sign-off: setup -790.1 ps (func, SS, 2,603 endpoints), hold -592.7 ps (SS) and -406.8 ps (FF); no repair after the clock tree, open | same run; `signoff run signoff/kenyaite_noc.toml`, runs/signoff.rst | 7d2a34e |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition and 21 of 21 at the top on the routed databases | `make scan-final`, runs/scan.rst | 0f15114 and 7d2a34e |
-| Flop arrival spread in the partition tree | within the 100 ps skew limit | 296.4 to 398.5 ps (102.1 ps) at SS and 160.2 to 233.9 ps (73.7 ps) at FF, routed and extracted, open | `scripts/clock_insertion.tcl` (`make flat-quad`), runs/flat_timing.rst | 0f15114 |
+| Flop arrival spread in the partition tree | within the 100 ps skew limit | flops 261.6 to 337.3 ps (75.7 ps) at SS and 167.2 to 242.1 ps (74.9 ps) at FF, routed and extracted; with the register files' early write clocks 185.9 to 360.4 ps (CLOCK FAIL, skew 174.6 ps); the latest sink `u_rsp2/g_input[1].entry_flit[414]_reg`, on a leaf 96 um across, open | `scripts/clock_insertion.tcl` (the `make flat-quad` command by hand), a scratch session with the final SPEF, runs/partition_closure.rst | 7e7b6d7 |
 | Partition clock tree, scripted (P3) | every sink within about 300 ps, spread within about 60 ps | flops 280.4 to 333.4 ps at SS (53 ps spread, mean 299.6 ps) and flop clock slew 47.7 ps at TT, with placement parasitics; 2,769 hold cells (2,814 before), 1,653 of them ahead of input ports; not yet measured routed and extracted, open | `make THREADS=8 build/noc_quad/4_cts.odb`, runs/partition_closure.rst | 75c7166 |
 | Late change, north margin (R4) | no overflow | 139 gcells over capacity in the north margin and 96 in the east end margin (1,154 in all, base 402), open: the margins must widen | `make late-pins` on the routed top, runs/congestion.rst | ae3da4c on 7d2a34e |
 | Late change margins on the revised outline (R4) | no overflow | 0 gcells over capacity in the north and east end margins (196 in all, at the middle channel's edges) | `make late-pins` commands on the first tree's database, runs/top_closure.rst | 2b13401 |
@@ -72,13 +72,13 @@ just before that commit took them in.
 | RTL freeze | declared | frozen at 76d7447 with the top's size open (runs/freeze.rst) | | 76d7447 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
 | Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | clk at SS: 824.4 to 1,533.2 ps, skew 708.9 ps; at FF: 470.3 to 932.5 ps, skew 462.2 ps (partition copies 837.0 to 972.4 ps at SS); reg_clk 299.7 to 368.4 ps, skew 68.7 ps; open | `scripts/clock_insertion.tcl` (`make flat-top`), runs/flat_timing.rst | 7d2a34e and 0f15114 |
-| Flat timing, partition | no negative slack | func: setup -74.6 ps, hold -35.8 ps (SS) and -31.8 ps (FF); shift: hold -31.2 ps (SS) and -26.2 ps (FF), open | `make flat-quad`, runs/flat_timing.rst | 0f15114 |
+| Flat timing, partition | no negative slack | func: setup -28.9 ps (SS, 343 endpoints), hold -2.8 ps (SS) and -15.1 ps (FF); shift: setup met, hold -5.5 ps (SS) and -14.1 ps (FF), open | `make flat-quad` (func) and its shift command by hand, runs/partition_closure.rst | 7e7b6d7 |
 | Flat timing across the hierarchy | no negative slack | on the first-pass routed top: func setup -1,382.3 ps (SS, 8,802 endpoints), hold -598.9 ps (SS) and -404.5 ps (FF); shift setup met, hold -192.2 ps (SS) and -223.5 ps (FF); open | `make flat-top`, runs/flat_timing.rst | 7d2a34e |
-| Static IR drop, partition | <= 2.0% (from the top's via stacks down) | 5.33% on VDD, 5.12% on VSS at a register file on the grid with M4 straps (`make signoff-quad` at 0f15114); the grid of M5 straps with stacks every 12 um reads 1.83% / 1.83% in the flow's own analysis fed at the planned points (`make quad-ir`, typical power, 4 mW a register file), and 1.72% / 2.04% fed at the via stacks' own positions (review T5, `flow/common/ir.tcl` on the same database, runs/top_review.rst), over the share on VSS; the top now places its stacks 2 um lower (375812d), which reads 1.74% / 1.74%; the sign-off command has not judged it yet, open | `make signoff-quad`; `make THREADS=8 quad-ir`, runs/power_grid.rst | 0f15114; 7922ddc |
+| Static IR drop, partition | <= 2.0% (from the top's via stacks down) | 2.042% on VSS at the register file `g_port[1].u_rob/u_ram_hi` in sign-off (VDD passes); the flow's own analysis, fed at the same via stacks, reads 1.74% / 1.74% on the global route (5.33% / 5.12% with M4 straps at 0f15114), open | `signoff run signoff/noc_quad.toml -j 8 --record`; `flow/common/ir.tcl` on `5_grt.odb`, runs/partition_closure.rst | 7e7b6d7 |
 | Static IR drop, top | <= 1.0% (M9 pins to the via stacks) | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, its solver joining each partition's supply pin at the middle of each M5 strap (a row with reason 'tool:' in signoff/pending); own estimate (`make top-ir`, standing in): 1.44% / 1.42% at the via stacks over the partitions and 11.19% / 10.67% at the landing macros, open | `signoff run signoff/kenyaite_noc.toml`; `make top-ir`, runs/top_ir.rst | 7d2a34e; 39a329a on 7d2a34e |
-| DRC, partition | no class beyond a stock block's | 767 violations in 7 rules on M4, M5, V3 and V4, open | same run | 0f15114 |
+| DRC, partition | no class beyond a stock block's | PASS on the deck's 36 windows | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
 | DRC and LVS, top | clean | DRC: 4,212 markers in 24 rules in 247 of 1,232 windows; LVS: no verdict, the sign-off command was killed out of memory (42.9 GB) in its LVS check (a row with reason 'tool:'); the router's 7,577 short markers stand in for shorts only, and nothing yet for opens, open | `signoff run --only drc`, `--only lvs`, runs/signoff.rst | 7d2a34e |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical, record; 20 checks passed | same run | 0f15114 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: open slack, clocks (clock slew 85.5 ps at TT on 42 pins, port register skew 55.3 ps at FF), electrical, ir (VSS 2.042%); routing and record failed only on their stale pending rows, since removed; 23 checks passed, LVS and DRC among them | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
 | Top sign-off | SIGNOFF PASS | run in groups (whole runs killed out of memory): 17 checks passed; open: size, slack; failed: electrical, ir (reason 'tool:'), drc, levels; no verdict: lvs (killed out of memory, 'tool:'), routing (same), clocks, sdc, constrained and exceptions (still in their timing audits) | `make signoff-top-groups` groups, runs/signoff.rst | 7d2a34e |
 
 ## Status
@@ -100,32 +100,34 @@ the wrapping links at a53012f (finding T1). Equivalence has not run on
 either, since it needs final netlists. The first full pass took both levels to a routed database
 and GDS with the sign-off command run on each (runs/signoff.rst).
 
-In progress: the partition's second route (flow files of 7922ddc) ended
-with one router violation. Its sign-off run after the swap-only repair of
-9149626, which now writes every wire back, passes LVS, DRC and parasitics
-and leaves setup -26.8 ps, hold -22.6 ps at FF on the l2_req inputs, IR
-2.044% on VSS, clock slew 86.4 ps at TT on 6 pins, 110 slew pins at SS and
-the router's one M4 spacing violation (runs/partition_closure.rst, 'Sign-off
-run with every wire kept'; not run with --record). The 649 open nets and the
-corner spacing of the run before came from wires that the repair stage had
-dropped. Repair after routing swaps threshold voltages only: an incremental
-detailed route after added or resized cells broke untouched nets in every
-trial, so hold, slew and the last router violations are not repaired after
-routing. The newer partition tree (449ee2c, 59.6% at global route) was
-routed again and stayed at 5 violations from pass 28 past pass 33. The top,
-rebuilt on that tree's views with hold repaired at FF alone after its tree,
-meets setup and hold at each corner alone at global route
-(runs/top_closure.rst); its uncapped detailed route was stopped at half its
-first pass, since beside the partition's route the 47 GB machine could not
-hold it.
+In progress: the partition, rebuilt from synthesis at 7e7b6d7 (the tree
+of 449ee2c), routed with no router violation after 49 passes and passes
+LVS, DRC, routing and parasitics in sign-off, with FLOORPLAN PASS at 59.6%
+and every scan chain shifting (runs/partition_closure.rst, 'Sign-off run
+of the rebuilt partition', recorded with --record). Its sign-off leaves
+setup -28.5 ps at SS on the peer credits into `u_rsp1`, hold -2.4 / -8.2 /
+-15.1 ps at SS / TT / FF (the `l2_req` inputs and a scan path in
+`u_rsp1`), clock slew 85.5 ps at TT on 42 pins and port register skew up
+to 55.3 ps on the latest gate group, 34 slew pins at SS and IR 2.042% on
+VSS. The `l2_req` hold misses come from the input registers' clock against
+the reference register across the corners, which leaves about 35 ps of
+setup at SS for about 22 ps of hold at FF; five clock tree trials at
+global route moved the misses but did not remove them, and none went into
+the flow. Repair after routing swaps threshold voltages only: an
+incremental detailed route after added or resized cells broke untouched
+nets in every trial, so hold and slew are not repaired after routing. The
+top, rebuilt on the placed partition's views with hold repaired at FF
+alone after its tree, meets setup and hold at each corner alone at global
+route (runs/top_closure.rst); its uncapped detailed route was stopped at
+half its first pass, since beside the partition's route the 47 GB machine
+could not hold it, and it has not run since.
 
-Open: the partition's setup and hold on the l2_req
-inputs, clock slew at TT, and an incremental route that works after
-repair; the newer tree's route, repair and sign-off; the top's detailed
-route and sign-off on final partition views; insertion and skew through
-the hierarchy on routed databases; the late change's moved outputs
-(-74.1 ps at SS, review T3) and everything of it on routed bases, `make
-handoff` and the release run.
+Open: the partition's setup, hold, clock slew and port register skew, its
+slew pins and IR drop on VSS, and an incremental route that works after
+repair; the top's detailed route and sign-off on final partition views;
+insertion and skew through the hierarchy on routed databases; the late
+change's moved outputs (-74.1 ps at SS, review T3) and everything of it on
+routed bases, `make handoff` and the release run.
 
 ### Where the sign-off command cannot serve the top
 
