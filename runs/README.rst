@@ -80,6 +80,7 @@ noc_quad sign-off, swaps only   sign-off      -9.5      n/a         -54.6       
 noc_quad sign-off, wires kept   sign-off      -26.8     -863.0      -22.6         n/a       0       15,365    9149626 on 7922ddc
 noc_quad rebuild, new machine   global route  0.1       0.0         -22.9         0         n/a     15,365    7e7b6d7
 noc_quad input register branch  global route  0.4       0.0         -34.7         0         n/a     15,365    trial on 7e7b6d7
+noc_quad branch, 45 um leaves   global route  -10.4     -75.5       -49.3         unread    n/a     15,365    trial on 7e7b6d7
 noc_quad leaves within 45 um    global route  0.4       0.0         -34.7         0         n/a     15,365    trial on 7e7b6d7
 noc_quad leaves 35 um, 18 fF    global route  -14.1     -15.0       -34.3         0         n/a     15,365    trial on 7e7b6d7
 noc_quad CTS clusters 16, 30 um global route  0.1       0.0         -66.0         0         n/a     15,365    trial on 7e7b6d7
