@@ -85,6 +85,7 @@ noc_quad leaves within 45 um    global route  0.4       0.0         -34.7       
 noc_quad leaves 35 um, 18 fF    global route  -14.1     -15.0       -34.3         0         n/a     15,365    trial on 7e7b6d7
 noc_quad CTS clusters 16, 30 um global route  0.1       0.0         -66.0         0         n/a     15,365    trial on 7e7b6d7
 noc_quad stack pads on grid     global route  0.0       0.0         -16.0         0         n/a     15,365    trial on 7e7b6d7
+noc_quad RVT chain, l2_req      global route  -23.1     -23.1       -23.1         0         n/a     15,365    trial on 7e7b6d7
 noc_quad detailed route         49 passes     n/a       n/a         n/a           0         0       15,365    7e7b6d7
 noc_quad sign-off, clean route  sign-off      -28.5     -1,602.0    -15.1         n/a       0       15,365    7e7b6d7
 noc_quad route, 449ee2c tree    33+ passes    n/a       n/a         n/a           0         5       15,365    2d2acce
