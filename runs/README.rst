@@ -76,6 +76,7 @@ noc_quad drop, stacks 2 um low  global route  n/a       n/a         n/a         
 kenyaite_noc placement, on T    placement     72.2      0.0         n/a           100       n/a     129,897   9727efc
 kenyaite_noc tree on T          clock tree    0.2       0.0         -14.6         n/a       n/a     129,897   9a00a24
 kenyaite_noc route on T         global route  1.5       0.0         5.7           0         n/a     129,897   9a00a24
+kenyaite_noc grt, final views   global route  25.7      0.0         5.0           0         n/a     129,897   daee59f
 noc_quad sign-off, swaps only   sign-off      -9.5      n/a         -54.6         n/a       9,942   15,365    7d94133 on 7922ddc
 noc_quad sign-off, wires kept   sign-off      -26.8     -863.0      -22.6         n/a       0       15,365    9149626 on 7922ddc
 noc_quad rebuild, new machine   global route  0.1       0.0         -22.9         0         n/a     15,365    7e7b6d7

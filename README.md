@@ -60,6 +60,7 @@ just before that commit took them in.
 | Top global route | no overflow | 402 gcells over capacity (514 in all, 313 on M6) | `make build/kenyaite_noc/5_grt.odb`, runs/routing.rst | 0a6ce04 |
 | Top global route, revised outline | no overflow | 0 gcells over capacity once the global router sees M6 over the partitions at its real track count (it kept 3 of 9 tracks a gcell there, since the partitions block M1 to M5; 192 gcells at ee20d27 before); after repair setup -101.2 ps on one endpoint (the wrapping credit of `u_link_3_1`, before its second register), hold +5.2 ps at SS and +5.0 ps at FF, 202 slew misses at SS and none on capacitance, 87,333 cells at 66.0%; placed partition views, open until routed | `make THREADS=4 QUAD_VIEWS=place build/kenyaite_noc/5_grt.odb`, runs/top_closure.rst | ef0c5ea |
 | Top global route, merged design | no overflow, no negative slack | 0 gcells over capacity with the second credit register on the wrapping links, the `noc_regs` region, stacks 2 um lower and the trunk aligned on T; after repair setup +1.5 ps and hold +17.3 ps at SS, hold -10.2 ps at FF alone (352 endpoints, 345 of them `hbm_rsp_flit` into the landing registers), 78 slew misses at SS and 7 at FF, none on capacitance; wrapping credit legs into their first register 51 to 107 ps of 255 ps, `cfg_` to `u_quad3` 409.7 ps of 400 ps; placed partition views, open until routed | `make THREADS=4 QUAD_VIEWS=place build/kenyaite_noc/5_grt.odb`, `scripts/boundary_paths.tcl`, runs/top_closure.rst | 9a00a24 |
+| Top global route on the routed partition's views | no overflow, no negative slack | 0 gcells over capacity on the views of the clean partition route, 66.0% after the tree, hold at FF alone repaired from -17.8 to +6.0 ps after the tree; the stage's reading setup +25.7 ps and hold +5.0 ps (each corner alone: SS +25.7 / +18.0 ps, FF +244.8 / +5.0 ps), but a session that routes again reads setup -21.8 ps at SS and hold -0.06 ps at FF on 1 endpoint; 182 slew misses at SS; not routed, open | `make THREADS=6 ROUTE_THREADS=10 build/kenyaite_noc/5_grt.odb`, `make stage-corners`, runs/top_closure.rst | daee59f |
 | Top detailed route | no violation | 41,661 violations after the first pass by the router's own count (its report file keeps 36,348; 25,541 of those in the adapter strip), 7,577 of them shorts, open | `make top-final`, `make route-markers`, runs/routing.rst, runs/signoff.rst | 7d2a34e, b2fdf84 |
 | Top timing after routing | no negative slack | flow's final report: setup -567.2 ps (2,681 endpoints), hold -592.7 ps (10,070); sign-off: setup -790.1 ps (func, SS, 2,603 endpoints), hold -592.7 ps (SS) and -406.8 ps (FF); no repair after the clock tree, open | same run; `signoff run signoff/kenyaite_noc.toml`, runs/signoff.rst | 7d2a34e |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition and 21 of 21 at the top on the routed databases | `make scan-final`, runs/scan.rst | 0f15114 and 7d2a34e |
