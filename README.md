@@ -121,7 +121,11 @@ top, rebuilt on the placed partition's views with hold repaired at FF
 alone after its tree, meets setup and hold at each corner alone at global
 route (runs/top_closure.rst); its uncapped detailed route was stopped at
 half its first pass, since beside the partition's route the 47 GB machine
-could not hold it, and it has not run since.
+could not hold it, and it has not run since. On the clean partition
+route's final views the top reaches global route with no overflow and hold
+met at FF alone after its tree; the stage reads setup +25.7 ps, a fresh
+route in a scratch session -21.8 ps at SS (runs/top_closure.rst, 'Global
+route on the routed partition's final views').
 
 Open: the partition's setup, hold, clock slew and port register skew, its
 slew pins and IR drop on VSS, and an incremental route that works after
