@@ -152,13 +152,73 @@ noc_quad_gds_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 noc_quad_gds_inputs :=
 kenyaite_noc_gds_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef build/noc_quad/views/noc_quad.lef
 kenyaite_noc_gds_inputs := build/noc_quad/6_final.gds
-# Both levels' final databases come from the repair on their routed ones.
-noc_quad_routed_db := build/noc_quad/5_repair.odb
+# The partition's final database comes from the ECO on its repaired route
+# (flow/common/route_eco.tcl), the top's from the repair on its route.
+noc_quad_routed_db := build/noc_quad/5_eco.odb
 kenyaite_noc_routed_db := build/kenyaite_noc/5_repair.odb
 # A level whose input delays count from a register's clock pin repairs hold
 # once more at the fast corner alone after the tree (flow/common/hold_alone.tcl).
 noc_quad_hold_alone :=
 kenyaite_noc_hold_alone := fast
+
+# ECO on the routed partition: endpoint slacks at each corner in each mode,
+# read as sign-off reads them, then the edits, then the route of the touched
+# nets. The slack sessions are small and run side by side on one thread
+# each.
+eco_corners := slow typical fast
+noc_quad_mode_sdcs := constraints/noc_quad.sdc constraints/noc_quad_shift.sdc
+eco_settings := ECO_HOLD_TARGET=3 ECO_SETUP_FLOOR=3 ECO_CLOCK_SLEW=60 ECO_HOLD_STAGES=4 ECO_HOLD_WINDOW=10 \
+  ECO_SPLIT_WIRE=15 ECO_SPLIT_FANOUT=8 ECO_SPLIT_SLACK=15
+eco_dir_quad := build/noc_quad/eco
+
+build/noc_quad/5_eco_edit.key: build/noc_quad/5_repair.odb FORCE
+	$(call stage_key,$< build/noc_quad/5_route.spef $(noc_quad_mode_sdcs) $(noc_quad_sdc) $(openroad_common) flow/common/constraints.tcl \
+	  flow/common/tree_constraints.tcl flow/common/eco_slacks.tcl flow/common/route_eco.tcl flow/noc_quad/setup.tcl flow/noc_quad/clock.tcl \
+	  flow/noc_quad/route.tcl flow/noc_quad/eco.tcl,$(eco_settings))
+
+build/noc_quad/5_eco_edit.odb: build/noc_quad/5_eco_edit.key
+	@mkdir -p $(eco_dir_quad) build/noc_quad/logs build/noc_quad/reports
+	@echo "noc_quad eco slacks: $(eco_corners) x $(noc_quad_mode_sdcs)"
+	@start=$$(date +%s); pids=""; \
+	for corner in $(eco_corners); do for sdc in $(noc_quad_mode_sdcs); do \
+	  table=$(eco_dir_quad)/slacks_$${corner}_$$(basename $$sdc .sdc).tsv; \
+	  env LEVEL=noc_quad CORNER=$$corner ECO_DB=build/noc_quad/5_repair.odb ECO_SPEF=build/noc_quad/5_route.spef \
+	    MODE_SDC=$$sdc ECO_SLACKS=$$table $(eco_settings) openroad -no_init -threads 1 -exit flow/common/eco_slacks.tcl \
+	    > $${table%.tsv}.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in $(eco_dir_quad)/slacks_*.log; do \
+	  if [ $$failed = 1 ] || grep -E '^\[ERROR|^Error' $$log || ! grep -q 'FLW-0151' $$log; then \
+	    tail -5 $$log; echo "noc_quad eco slacks failed, see $$log"; exit 1; fi; \
+	done; \
+	echo "noc_quad eco slacks $$(( $$(date +%s) - start )) s" | tee -a build/noc_quad/logs/times.txt
+	$(call run_tool,env LEVEL=noc_quad OUT_DIR=build/noc_quad SDC_FILE=$(noc_quad_sdc) CORNERS="slow fast" \
+	  ECO_INPUT_DB=build/noc_quad/5_repair.odb ECO_SPEF=build/noc_quad/5_route.spef \
+	  ECO_SLACKS="$$(ls $(eco_dir_quad)/slacks_*.tsv | tr '\n' ' ')" $(eco_settings) \
+	  $(OPENROAD) flow/common/route_eco.tcl,build/noc_quad/logs/5_eco_edit.log,noc_quad eco edits)
+
+build/noc_quad/5_eco.key: build/noc_quad/5_eco_edit.odb FORCE
+	$(call stage_key,$< $(openroad_common) flow/common/eco_route.tcl flow/noc_quad/setup.tcl flow/noc_quad/route.tcl,$(ROUTE_THREADS))
+
+# The router can stop with DRT-1231 at a pin that has no access point, on a
+# net that the ECO did not touch. The pins named by each attempt are added to
+# a list, whose nets lose their wires in the next; up to five attempts.
+build/noc_quad/5_eco.odb: build/noc_quad/5_eco.key
+	@mkdir -p build/noc_quad/logs build/noc_quad/reports
+	@echo "noc_quad eco route: env LEVEL=noc_quad OUT_DIR=build/noc_quad $(OPENROAD_ROUTE) flow/common/eco_route.tcl"
+	@start=$$(date +%s); log=build/noc_quad/logs/5_eco.log; no_access=build/noc_quad/reports/5_eco_no_access.txt; \
+	rm -f $$no_access; touch $$no_access; attempt=1; \
+	while ! env LEVEL=noc_quad OUT_DIR=build/noc_quad ECO_NO_ACCESS=$$no_access $(OPENROAD_ROUTE) flow/common/eco_route.tcl > $$log 2>&1; do \
+	  before=$$(wc -l < $$no_access); \
+	  { cat $$no_access; sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log; } | sort -u > $$no_access.next; \
+	  mv $$no_access.next $$no_access; \
+	  if [ $$(wc -l < $$no_access) -eq $$before ] || [ $$attempt -ge 5 ]; then \
+	    tail -25 $$log; echo "noc_quad eco route failed, see $$log"; exit 1; fi; \
+	  mv $$log build/noc_quad/logs/5_eco_attempt$$attempt.log; attempt=$$((attempt + 1)); \
+	  echo "$$(wc -l < $$no_access) pins without an access point (DRT-1231); their nets are routed again, attempt $$attempt"; \
+	done; \
+	if grep -E '^\[ERROR|^Error' $$log; then echo "noc_quad eco route logged errors, see $$log"; exit 1; fi; \
+	echo "noc_quad eco route $$(( $$(date +%s) - start )) s" | tee -a build/noc_quad/logs/times.txt
 
 # $(call late_rules,level)
 define late_rules
