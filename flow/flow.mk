@@ -202,7 +202,7 @@ build/noc_quad/5_eco.key: build/noc_quad/5_eco_edit.odb FORCE
 
 # The router can stop with DRT-1231 at a pin that has no access point, on a
 # net that the ECO did not touch. The pins named by each attempt are added to
-# a list, whose nets lose their wires in the next; up to five attempts.
+# a list, whose nets lose their wires in the next; up to twelve attempts.
 build/noc_quad/5_eco.odb: build/noc_quad/5_eco.key
 	@mkdir -p build/noc_quad/logs build/noc_quad/reports
 	@echo "noc_quad eco route: env LEVEL=noc_quad OUT_DIR=build/noc_quad $(OPENROAD_ROUTE) flow/common/eco_route.tcl"
@@ -212,7 +212,7 @@ build/noc_quad/5_eco.odb: build/noc_quad/5_eco.key
 	  before=$$(wc -l < $$no_access); \
 	  { cat $$no_access; sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log; } | sort -u > $$no_access.next; \
 	  mv $$no_access.next $$no_access; \
-	  if [ $$(wc -l < $$no_access) -eq $$before ] || [ $$attempt -ge 5 ]; then \
+	  if [ $$(wc -l < $$no_access) -eq $$before ] || [ $$attempt -ge 12 ]; then \
 	    tail -25 $$log; echo "noc_quad eco route failed, see $$log"; exit 1; fi; \
 	  mv $$log build/noc_quad/logs/5_eco_attempt$$attempt.log; attempt=$$((attempt + 1)); \
 	  echo "$$(wc -l < $$no_access) pins without an access point (DRT-1231); their nets are routed again, attempt $$attempt"; \
