@@ -152,73 +152,84 @@ noc_quad_gds_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 noc_quad_gds_inputs :=
 kenyaite_noc_gds_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef build/noc_quad/views/noc_quad.lef
 kenyaite_noc_gds_inputs := build/noc_quad/6_final.gds
-# The partition's final database comes from the ECO on its repaired route
-# (flow/common/route_eco.tcl), the top's from the repair on its route.
-noc_quad_routed_db := build/noc_quad/5_eco.odb
-kenyaite_noc_routed_db := build/kenyaite_noc/5_repair.odb
+# Both levels' final databases come from the ECO on their repaired routes
+# (flow/common/route_eco.tcl). QUAD_ECO=0 gives the partition's final
+# database from its repair instead, for a top built on a partition from
+# before the ECO stage.
+QUAD_ECO ?= 1
+noc_quad_routed_db := $(if $(filter 0,$(QUAD_ECO)),build/noc_quad/5_repair.odb,build/noc_quad/5_eco.odb)
+kenyaite_noc_routed_db := build/kenyaite_noc/5_eco.odb
 # A level whose input delays count from a register's clock pin repairs hold
 # once more at the fast corner alone after the tree (flow/common/hold_alone.tcl).
 noc_quad_hold_alone :=
 kenyaite_noc_hold_alone := fast
 
-# ECO on the routed partition: endpoint slacks at each corner in each mode,
-# read as sign-off reads them, then the edits, then the route of the touched
-# nets. The slack sessions are small and run side by side on one thread
-# each.
+# ECO on a routed level (flow/common/route_eco.tcl): endpoint slacks at each
+# corner in each mode, read as sign-off reads them, then the edits, then the
+# route of the touched nets. The slack sessions run side by side on one
+# thread each. A mode is its SDC files joined by commas.
 eco_corners := slow typical fast
-noc_quad_mode_sdcs := constraints/noc_quad.sdc constraints/noc_quad_shift.sdc
+noc_quad_eco_modes := constraints/noc_quad.sdc constraints/noc_quad_shift.sdc
+kenyaite_noc_eco_modes := constraints/kenyaite_noc.sdc,constraints/kenyaite_noc_scan_idle.sdc constraints/kenyaite_noc_shift.sdc
 eco_settings := ECO_HOLD_TARGET=3 ECO_SETUP_FLOOR=3 ECO_CLOCK_SLEW=60 ECO_HOLD_STAGES=4 ECO_HOLD_WINDOW=10 \
   ECO_SPLIT_WIRE=15 ECO_SPLIT_FANOUT=8 ECO_SPLIT_SLACK=15
-eco_dir_quad := build/noc_quad/eco
+comma := ,
+empty :=
+space := $(empty) $(empty)
 
-build/noc_quad/5_eco_edit.key: build/noc_quad/5_repair.odb FORCE
-	$(call stage_key,$< build/noc_quad/5_route.spef $(noc_quad_mode_sdcs) $(noc_quad_sdc) $(openroad_common) flow/common/constraints.tcl \
-	  flow/common/tree_constraints.tcl flow/common/eco_slacks.tcl flow/common/route_eco.tcl flow/noc_quad/setup.tcl flow/noc_quad/clock.tcl \
-	  flow/noc_quad/route.tcl flow/noc_quad/eco.tcl,$(eco_settings))
+# $(call eco_rules,level)
+define eco_rules
+build/$(1)/5_eco_edit.key: build/$(1)/5_repair.odb FORCE
+	$$(call stage_key,$$< build/$(1)/5_route.spef $$(subst $$(comma),$$(space),$$($(1)_eco_modes)) $$($(1)_views) $$($(1)_sdc) \
+	  $(openroad_common) flow/common/constraints.tcl flow/common/tree_constraints.tcl flow/common/eco_slacks.tcl flow/common/route_eco.tcl \
+	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl,$(eco_settings))
 
-build/noc_quad/5_eco_edit.odb: build/noc_quad/5_eco_edit.key
-	@mkdir -p $(eco_dir_quad) build/noc_quad/logs build/noc_quad/reports
-	@echo "noc_quad eco slacks: $(eco_corners) x $(noc_quad_mode_sdcs)"
-	@start=$$(date +%s); pids=""; \
-	for corner in $(eco_corners); do for sdc in $(noc_quad_mode_sdcs); do \
-	  table=$(eco_dir_quad)/slacks_$${corner}_$$(basename $$sdc .sdc).tsv; \
-	  env LEVEL=noc_quad CORNER=$$corner ECO_DB=build/noc_quad/5_repair.odb ECO_SPEF=build/noc_quad/5_route.spef \
-	    MODE_SDC=$$sdc ECO_SLACKS=$$table $(eco_settings) openroad -no_init -threads 1 -exit flow/common/eco_slacks.tcl \
-	    > $${table%.tsv}.log 2>&1 & pids="$$pids $$!"; \
+build/$(1)/5_eco_edit.odb: build/$(1)/5_eco_edit.key
+	@mkdir -p build/$(1)/route_eco build/$(1)/logs build/$(1)/reports
+	@echo "$(1) eco slacks: $(eco_corners) x $$($(1)_eco_modes)"
+	@start=$$$$(date +%s); pids=""; rm -f build/$(1)/route_eco/slacks_*; \
+	for corner in $(eco_corners); do for sdc in $$($(1)_eco_modes); do \
+	  table=build/$(1)/route_eco/slacks_$$$${corner}_$$$$(basename $$$${sdc%%,*} .sdc).tsv; \
+	  env LEVEL=$(1) CORNER=$$$$corner ECO_DB=build/$(1)/5_repair.odb ECO_SPEF=build/$(1)/5_route.spef \
+	    MODE_SDC=$$$$sdc ECO_SLACKS=$$$$table $(eco_settings) openroad -no_init -threads 1 -exit flow/common/eco_slacks.tcl \
+	    > $$$${table%.tsv}.log 2>&1 & pids="$$$$pids $$$$!"; \
 	done; done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	for log in $(eco_dir_quad)/slacks_*.log; do \
-	  if [ $$failed = 1 ] || grep -E '^\[ERROR|^Error' $$log || ! grep -q 'FLW-0151' $$log; then \
-	    tail -5 $$log; echo "noc_quad eco slacks failed, see $$log"; exit 1; fi; \
+	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
+	for log in build/$(1)/route_eco/slacks_*.log; do \
+	  if [ $$$$failed = 1 ] || grep -E '^\[ERROR|^Error' $$$$log || ! grep -q 'FLW-0151' $$$$log; then \
+	    tail -5 $$$$log; echo "$(1) eco slacks failed, see $$$$log"; exit 1; fi; \
 	done; \
-	echo "noc_quad eco slacks $$(( $$(date +%s) - start )) s" | tee -a build/noc_quad/logs/times.txt
-	$(call run_tool,env LEVEL=noc_quad OUT_DIR=build/noc_quad SDC_FILE=$(noc_quad_sdc) CORNERS="slow fast" \
-	  ECO_INPUT_DB=build/noc_quad/5_repair.odb ECO_SPEF=build/noc_quad/5_route.spef \
-	  ECO_SLACKS="$$(ls $(eco_dir_quad)/slacks_*.tsv | tr '\n' ' ')" $(eco_settings) \
-	  $(OPENROAD) flow/common/route_eco.tcl,build/noc_quad/logs/5_eco_edit.log,noc_quad eco edits)
+	echo "$(1) eco slacks $$$$(( $$$$(date +%s) - start )) s" | tee -a build/$(1)/logs/times.txt
+	$$(call run_tool,env LEVEL=$(1) OUT_DIR=build/$(1) SDC_FILE=$$($(1)_sdc) CORNERS="slow fast" \
+	  ECO_INPUT_DB=build/$(1)/5_repair.odb ECO_SPEF=build/$(1)/5_route.spef \
+	  ECO_SLACKS="$$$$(ls build/$(1)/route_eco/slacks_*.tsv | tr '\n' ' ')" $(eco_settings) \
+	  $$(OPENROAD) flow/common/route_eco.tcl,build/$(1)/logs/5_eco_edit.log,$(1) eco edits)
 
-build/noc_quad/5_eco.key: build/noc_quad/5_eco_edit.odb FORCE
-	$(call stage_key,$< $(openroad_common) flow/common/eco_route.tcl flow/noc_quad/setup.tcl flow/noc_quad/route.tcl,$(ROUTE_THREADS))
+build/$(1)/5_eco.key: build/$(1)/5_eco_edit.odb FORCE
+	$$(call stage_key,$$< $(openroad_common) flow/common/eco_route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl,$$(ROUTE_THREADS))
 
 # The router can stop with DRT-1231 at a pin that has no access point, on a
 # net that the ECO did not touch. The pins named by each attempt are added to
 # a list, whose nets lose their wires in the next; up to twelve attempts.
-build/noc_quad/5_eco.odb: build/noc_quad/5_eco.key
-	@mkdir -p build/noc_quad/logs build/noc_quad/reports
-	@echo "noc_quad eco route: env LEVEL=noc_quad OUT_DIR=build/noc_quad $(OPENROAD_ROUTE) flow/common/eco_route.tcl"
-	@start=$$(date +%s); log=build/noc_quad/logs/5_eco.log; no_access=build/noc_quad/reports/5_eco_no_access.txt; \
-	rm -f $$no_access; touch $$no_access; attempt=1; \
-	while ! env LEVEL=noc_quad OUT_DIR=build/noc_quad ECO_NO_ACCESS=$$no_access $(OPENROAD_ROUTE) flow/common/eco_route.tcl > $$log 2>&1; do \
-	  before=$$(wc -l < $$no_access); \
-	  { cat $$no_access; sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log; } | sort -u > $$no_access.next; \
-	  mv $$no_access.next $$no_access; \
-	  if [ $$(wc -l < $$no_access) -eq $$before ] || [ $$attempt -ge 12 ]; then \
-	    tail -25 $$log; echo "noc_quad eco route failed, see $$log"; exit 1; fi; \
-	  mv $$log build/noc_quad/logs/5_eco_attempt$$attempt.log; attempt=$$((attempt + 1)); \
-	  echo "$$(wc -l < $$no_access) pins without an access point (DRT-1231); their nets are routed again, attempt $$attempt"; \
+build/$(1)/5_eco.odb: build/$(1)/5_eco.key
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "$(1) eco route: env LEVEL=$(1) OUT_DIR=build/$(1) $$(OPENROAD_ROUTE) flow/common/eco_route.tcl"
+	@start=$$$$(date +%s); log=build/$(1)/logs/5_eco.log; no_access=build/$(1)/reports/5_eco_no_access.txt; \
+	rm -f $$$$no_access; touch $$$$no_access; attempt=1; \
+	while ! env LEVEL=$(1) OUT_DIR=build/$(1) ECO_NO_ACCESS=$$$$no_access $$(OPENROAD_ROUTE) flow/common/eco_route.tcl > $$$$log 2>&1; do \
+	  before=$$$$(wc -l < $$$$no_access); \
+	  { cat $$$$no_access; sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$$$log; } | sort -u > $$$$no_access.next; \
+	  mv $$$$no_access.next $$$$no_access; \
+	  if [ $$$$(wc -l < $$$$no_access) -eq $$$$before ] || [ $$$$attempt -ge 12 ]; then \
+	    tail -25 $$$$log; echo "$(1) eco route failed, see $$$$log"; exit 1; fi; \
+	  mv $$$$log build/$(1)/logs/5_eco_attempt$$$$attempt.log; attempt=$$$$((attempt + 1)); \
+	  echo "$$$$(wc -l < $$$$no_access) pins without an access point (DRT-1231); their nets are routed again, attempt $$$$attempt"; \
 	done; \
-	if grep -E '^\[ERROR|^Error' $$log; then echo "noc_quad eco route logged errors, see $$log"; exit 1; fi; \
-	echo "noc_quad eco route $$(( $$(date +%s) - start )) s" | tee -a build/noc_quad/logs/times.txt
+	if grep -E '^\[ERROR|^Error' $$$$log; then echo "$(1) eco route logged errors, see $$$$log"; exit 1; fi; \
+	echo "$(1) eco route $$$$(( $$$$(date +%s) - start )) s" | tee -a build/$(1)/logs/times.txt
+endef
+
+$(foreach level,noc_quad kenyaite_noc,$(eval $(call eco_rules,$(level))))
 
 # $(call late_rules,level)
 define late_rules

@@ -102,6 +102,23 @@ from = ["reg_rst_n"]
 modes = ["func"]
 reason = "the register port reset asserts asynchronously at its own reset_sync, which releases it on reg_clk"
 
+# The network reset into the register port: u_regs.u_network_reset is a
+# reset synchroniser on reg_clk, which top_rst_n_reg asserts asynchronously
+# and which releases on reg_clk.
+[[crossing]]
+scheme = "reset"
+from = ["top_rst_n_reg"]
+modes = ["func"]
+reason = "the network reset, released on clk by top_rst_n_reg, asserts the register port's network-reset synchroniser asynchronously, and that synchroniser releases it on reg_clk"
+
+# Scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_quad*.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is 0, so no scan flop behind a partition's scan_in captures it; the chains shift only in shift mode, which times scan_in against clk, and the functional mode cuts its setup"
+
 # Coverage
 [[coverage.exclude]]
 module = "noc_channel_adapter"

@@ -21,7 +21,10 @@ source flow/common/libs.tcl
 read_db $::env(ECO_DB)
 read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+# MODE_SDC: the mode's SDC files, separated by commas
+foreach sdc [split $::env(MODE_SDC) ,] {
+  read_sdc $sdc
+}
 
 set window $::env(ECO_HOLD_WINDOW)
 set out [open $::env(ECO_SLACKS) w]
@@ -77,4 +80,4 @@ close $out
 if {[regexp {VIOLATED} $text] && $slews == 0} {
   utl::error FLW 150 "slew report not parsed"
 }
-utl::info FLW 151 "eco slacks $corner [file tail $::env(MODE_SDC)]: $rows endpoints within $window ps of hold, $setups setup misses, $slews slew pins, $clocks clock pins over $::env(ECO_CLOCK_SLEW) ps"
+utl::info FLW 151 "eco slacks $corner [file tail [lindex [split $::env(MODE_SDC) ,] 0]]: $rows endpoints within $window ps of hold, $setups setup misses, $slews slew pins, $clocks clock pins over $::env(ECO_CLOCK_SLEW) ps"

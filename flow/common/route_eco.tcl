@@ -18,9 +18,9 @@
 # 1. Clock leaves. A clock buffer whose sinks read a slew over
 #    ECO_CLOCK_SLEW ps at the typical corner (sign-off's clock slew limit is
 #    judged there) takes the next larger size in clock_upsizes.
-# 2. Data slew. A buffer whose loads read a slew over the limit at any
-#    corner takes a larger size (data_upsizes); a tie cell's long net gets a
-#    tie cell at each load.
+# 2. Data slew. A cell whose loads read a slew over the limit at any
+#    corner takes the size two steps up in its family; a tie cell's long net
+#    gets a tie cell at each load.
 # 3. Hold. Each endpoint whose worst hold slack (any corner, either mode) is
 #    under ECO_HOLD_TARGET gets delay cells in front of its pin, the
 #    smallest that reaches the target while its setup slack at every corner
@@ -28,7 +28,8 @@
 #    largest that keeps setup is taken, and up to ECO_HOLD_STAGES cells are
 #    chained.
 # 4. Setup. A net with a slow wire on a failing path gives its failing
-#    loads a copy of its driver placed among them.
+#    loads a copy of its driver placed among them; with fewer loads, its
+#    driver takes a larger size.
 #
 # Placement: every cell that was placed keeps its place. Filler is taken
 # out, old cells are locked, the legaliser places only the new and resized
@@ -100,6 +101,36 @@ proc remove_delay {inst_name} {
   odb::dbNet_destroy $out_net
 }
 
+# The master two sizes up (steps) in an instance's family: the same name
+# but for the size after its last "x", the same threshold voltage, ordered by
+# width. Empty for a macro, a sequential cell or the largest size.
+proc larger_master {inst steps} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential]} {
+    return ""
+  }
+  set pattern {^(.*)x([0-9p]+f?)(_ASAP7_75t_[A-Z]+)$}
+  if {![regexp $pattern [$master getName] -> family - suffix]} {
+    return ""
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp $pattern [$other getName] -> other_family - other_suffix]
+          && $other_family eq $family && $other_suffix eq $suffix} {
+        lappend sizes [list [$other getName] [$other getWidth]]
+      }
+    }
+  }
+  set sizes [lsort -integer -index 1 [lsort -index 0 $sizes]]
+  set index [lsearch -index 0 $sizes [$master getName]]
+  set pick [expr {min($index + $steps, [llength $sizes] - 1)}]
+  if {$index < 0 || $pick == $index} {
+    return ""
+  }
+  return [lindex $sizes $pick 0]
+}
+
 source flow/common/libs.tcl
 source flow/common/reports.tcl
 set out $::env(OUT_DIR)
@@ -122,6 +153,9 @@ set setup_floor $::env(ECO_SETUP_FLOOR)
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
 set hold_stages $::env(ECO_HOLD_STAGES)
 set hold_cells $eco_hold_cells
+if {![info exists eco_setup_upsize]} {
+  set eco_setup_upsize 0
+}
 
 # Single-corner tables
 # hold: worst hold and worst setup slack of each listed endpoint over every
@@ -232,36 +266,56 @@ foreach name $slew_pins {
     [get_property $pin slew_max] [get_full_name $net] [get_full_name $driver] \
     [get_property [get_cells -of_objects $driver] ref_name] $loads]
 }
-# A buffer driving pins over the limit takes a larger size (data_upsizes);
-# a tie cell's net gets a tie cell at each load. The resizer's own
+# A cell driving pins over the limit takes the size two steps up in its own
+# family (larger_master), or the level's own table (data_upsizes) where it
+# gives one; a tie cell's net gets a tie cell at each load.
+# Ports and macro pins are left, and listed. The resizer's own
 # repair_design is not used here: with no estimate in the session it times
 # the nets it changes with wire load models (EST-0027), and on the routed
 # partition it found 4 of the 43 pins.
 set slew_drivers {}
+set slew_left {}
 foreach name $slew_pins {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    utl::error FLW 175 "slew pin $name not found"
+    if {[get_ports -quiet $name] eq ""} {
+      utl::error FLW 175 "slew pin $name not found"
+    }
+    lappend slew_left "$name (a port)"
+    continue
   }
   set net [get_nets -of_objects $pin]
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    if {[$driver is_top_level_port]} {
+      lappend slew_left "$name (driven by a port)"
+      continue
+    }
     lappend slew_drivers [get_full_name [get_cells -of_objects $driver]]
   }
 }
 set data_upsized 0
 set tie_nets 0
 foreach name [lsort -unique $slew_drivers] {
-  set master [get_property [get_cells $name] ref_name]
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set master [[$inst getMaster] getName]
   if {[string match TIE* $master]} {
     incr tie_nets
     continue
   }
-  if {![dict exists $data_upsizes $master]} {
-    utl::warn FLW 176 "slew driver $name ($master) has no larger size; left as it is"
+  if {[info exists data_upsizes]} {
+    set larger [expr {[dict exists $data_upsizes $master] ? [dict get $data_upsizes $master] : ""}]
+  } else {
+    set larger [larger_master $inst 2]
+  }
+  if {$larger eq ""} {
+    lappend slew_left "$name ($master, no larger size)"
     continue
   }
-  replace_cell $name [dict get $data_upsizes $master]
+  replace_cell $name $larger
   incr data_upsized
+}
+foreach line [lsort -unique $slew_left] {
+  utl::info FLW 190 "eco slew left: $line"
 }
 # A tie cell's net: every load but the first gets a tie cell of its own,
 # placed at the load.
@@ -390,6 +444,7 @@ proc pin_arrival {pin} {
   return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
 set split_nets {}
+set setup_upsized {}
 set order {}
 dict for {name setup} $setup_misses {
   lappend order [list $name $setup]
@@ -419,10 +474,22 @@ foreach entry [lsort -real -index 1 $order] {
     set net [get_nets -of_objects $driver]
     set net_name [get_full_name $net]
     if {$net_name in $split_nets} continue
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < $split_fanout} continue
     if {[$driver is_top_level_port]} continue
     set cell [get_cells -of_objects $driver]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
+    set driver_inst [sta::sta_to_db_inst $cell]
+    if {[[$driver_inst getMaster] getType] ne "CORE" || [[$driver_inst getMaster] isSequential]} continue
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < $split_fanout} {
+      # A net with few loads: its driver takes a larger size instead, where
+      # the level asks for it (eco_setup_upsize)
+      if {$eco_setup_upsize && [get_full_name $cell] ni $setup_upsized} {
+        set larger [larger_master $driver_inst 2]
+        if {$larger ne ""} {
+          replace_cell [get_full_name $cell] $larger
+          lappend setup_upsized [get_full_name $cell]
+        }
+      }
+      continue
+    }
     lappend split_nets $net_name
   }
 }
@@ -471,7 +538,7 @@ foreach net_name $split_nets {
   $copy setPlacementStatus PLACED
   utl::info FLW 188 "eco split: $net_name, [llength $far] of $count loads to eco_split_$split_serial ([[$inst getMaster] getName])"
 }
-utl::info FLW 189 "eco setup: [dict size $setup_misses] endpoints miss, [llength $split_nets] nets on their paths with a slow wire, $split_serial split"
+utl::info FLW 189 "eco setup: [dict size $setup_misses] endpoints miss, [llength $split_nets] nets on their paths with a slow wire and $split_fanout loads or more, $split_serial split; [llength $setup_upsized] drivers of such nets with fewer loads upsized"
 
 # Estimates after the edits: each listed endpoint's single-corner figures
 # with the changes above
