@@ -156,6 +156,11 @@ set hold_cells $eco_hold_cells
 if {![info exists eco_setup_upsize]} {
   set eco_setup_upsize 0
 }
+# The steps that the level takes (eco_steps), all four unless it names them
+if {![info exists eco_steps]} {
+  set eco_steps {clock slew hold setup}
+}
+utl::info FLW 191 "eco steps: $eco_steps"
 
 # Single-corner tables
 # hold: worst hold and worst setup slack of each listed endpoint over every
@@ -242,6 +247,9 @@ foreach name $clock_pins {
     lappend drivers [get_full_name [get_cells -of_objects $driver]]
   }
 }
+if {"clock" ni $eco_steps} {
+  set drivers {}
+}
 foreach name [lsort -unique $drivers] {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
@@ -275,6 +283,9 @@ foreach name $slew_pins {
 # partition it found 4 of the 43 pins.
 set slew_drivers {}
 set slew_left {}
+if {"slew" ni $eco_steps} {
+  set slew_pins {}
+}
 foreach name $slew_pins {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -382,6 +393,9 @@ set order {}
 dict for {name hold} $adjusted_hold {
   lappend order [list $name $hold]
 }
+if {"hold" ni $eco_steps} {
+  set order {}
+}
 foreach entry [lsort -real -index 1 $order] {
   set name [lindex $entry 0]
   set hold [dict get $adjusted_hold $name]
@@ -448,6 +462,9 @@ set setup_upsized {}
 set order {}
 dict for {name setup} $setup_misses {
   lappend order [list $name $setup]
+}
+if {"setup" ni $eco_steps} {
+  set order {}
 }
 foreach entry [lsort -real -index 1 $order] {
   set name [lindex $entry 0]

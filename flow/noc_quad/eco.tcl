@@ -26,3 +26,12 @@ foreach vt {L R SL} {
     dict set data_upsizes [lindex $sizes $i]_ASAP7_75t_$vt ${up}_ASAP7_75t_$vt
   }
 }
+
+# Steps taken. With all four (clock leaves, slew, hold and setup splits),
+# the route of the 524 touched nets took long detours where the nets were
+# large: a BUFx24 clock leaf's net went from 19.7 to 38.1 fF of wire, and a
+# split net kept 44 loads on 63 fF with 258 ps of wire at SS, so the final
+# stage read setup -168.1 ps and hold -194.3 ps (runs/partition_closure.rst,
+# 'ECO on the routed partition'). Only the hold cells, whose nets are short,
+# are kept.
+set eco_steps {hold}
