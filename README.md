@@ -61,8 +61,8 @@ just before that commit took them in.
 | Top global route, revised outline | no overflow | 0 gcells over capacity once the global router sees M6 over the partitions at its real track count (it kept 3 of 9 tracks a gcell there, since the partitions block M1 to M5; 192 gcells at ee20d27 before); after repair setup -101.2 ps on one endpoint (the wrapping credit of `u_link_3_1`, before its second register), hold +5.2 ps at SS and +5.0 ps at FF, 202 slew misses at SS and none on capacitance, 87,333 cells at 66.0%; placed partition views, open until routed | `make THREADS=4 QUAD_VIEWS=place build/kenyaite_noc/5_grt.odb`, runs/top_closure.rst | ef0c5ea |
 | Top global route, merged design | no overflow, no negative slack | 0 gcells over capacity with the second credit register on the wrapping links, the `noc_regs` region, stacks 2 um lower and the trunk aligned on T; after repair setup +1.5 ps and hold +17.3 ps at SS, hold -10.2 ps at FF alone (352 endpoints, 345 of them `hbm_rsp_flit` into the landing registers), 78 slew misses at SS and 7 at FF, none on capacitance; wrapping credit legs into their first register 51 to 107 ps of 255 ps, `cfg_` to `u_quad3` 409.7 ps of 400 ps; placed partition views, open until routed | `make THREADS=4 QUAD_VIEWS=place build/kenyaite_noc/5_grt.odb`, `scripts/boundary_paths.tcl`, runs/top_closure.rst | 9a00a24 |
 | Top global route on the routed partition's views | no overflow, no negative slack | 0 gcells over capacity on the views of the clean partition route, 66.0% after the tree, hold at FF alone repaired from -17.8 to +6.0 ps after the tree; the stage's reading setup +25.7 ps and hold +5.0 ps (each corner alone: SS +25.7 / +18.0 ps, FF +244.8 / +5.0 ps), but a session that routes again reads setup -21.8 ps at SS and hold -0.06 ps at FF on 1 endpoint; 182 slew misses at SS; not routed, open | `make THREADS=6 ROUTE_THREADS=10 build/kenyaite_noc/5_grt.odb`, `make stage-corners`, runs/top_closure.rst | daee59f |
-| Top detailed route | no violation | 41,661 violations after the first pass by the router's own count (its report file keeps 36,348; 25,541 of those in the adapter strip), 7,577 of them shorts, open | `make top-final`, `make route-markers`, runs/routing.rst, runs/signoff.rst | 7d2a34e, b2fdf84 |
-| Top timing after routing | no negative slack | flow's final report: setup -567.2 ps (2,681 endpoints), hold -592.7 ps (10,070); sign-off: setup -790.1 ps (func, SS, 2,603 endpoints), hold -592.7 ps (SS) and -406.8 ps (FF); no repair after the clock tree, open | same run; `signoff run signoff/kenyaite_noc.toml`, runs/signoff.rst | 7d2a34e |
+| Top detailed route | no violation | 0 violations after 7 passes on the global route of the partition's final views (33,912 after the first), no antenna violation, 1,475,023 um of wire, 66.6 min at ten threads, 29.3 GB at peak (41,661 after one pass on the first floorplan at 7d2a34e) | `make THREADS=6 ROUTE_THREADS=10 build/kenyaite_noc/5_route.odb`, runs/top_closure.rst ('Detailed route on the routed partition's final views') | 2c2ec20 |
+| Top timing after routing | no negative slack | sign-off, group 1 (design, timing, electrical, power, IR and the function checks): setup -13.6 ps (func, SS, 1 endpoint: `u_quad1/peer2_req_in_credit` into `u_link_3_2/req_credit_out_reg`), hold -8.4 ps at FF (4 endpoints, the scan path into `top_rst_n_reg/SI`), func and shift alike; 404 pins over the 0.32 ns slew limit at SS (worst 0.698 ns), 53 at TT, 45 at FF, 3 over capacitance; open (-790.1 ps / -592.7 ps on the first floorplan at 7d2a34e) | `signoff run signoff/kenyaite_noc.toml --only` with group 1 of `make signoff-top-groups`, `-j 4`, runs/top_closure.rst ('Sign-off groups on the routed top') | 2c2ec20 |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition and 21 of 21 at the top on the routed databases | `make scan-final`, runs/scan.rst | 0f15114 and 7d2a34e |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | flops 261.6 to 337.3 ps (75.7 ps) at SS and 167.2 to 242.1 ps (74.9 ps) at FF, routed and extracted; with the register files' early write clocks 185.9 to 360.4 ps (CLOCK FAIL, skew 174.6 ps); the latest sink `u_rsp2/g_input[1].entry_flit[414]_reg`, on a leaf 96 um across, open | `scripts/clock_insertion.tcl` (the `make flat-quad` command by hand), a scratch session with the final SPEF, runs/partition_closure.rst | 7e7b6d7 |
 | Partition clock tree, scripted (P3) | every sink within about 300 ps, spread within about 60 ps | flops 280.4 to 333.4 ps at SS (53 ps spread, mean 299.6 ps) and flop clock slew 47.7 ps at TT, with placement parasitics; 2,769 hold cells (2,814 before), 1,653 of them ahead of input ports; not yet measured routed and extracted, open | `make THREADS=8 build/noc_quad/4_cts.odb`, runs/partition_closure.rst | 75c7166 |
