@@ -171,7 +171,7 @@ kenyaite_noc_hold_alone := fast
 eco_corners := slow typical fast
 noc_quad_eco_modes := constraints/noc_quad.sdc constraints/noc_quad_shift.sdc
 kenyaite_noc_eco_modes := constraints/kenyaite_noc.sdc,constraints/kenyaite_noc_scan_idle.sdc constraints/kenyaite_noc_shift.sdc
-eco_settings := ECO_HOLD_TARGET=3 ECO_SETUP_FLOOR=3 ECO_CLOCK_SLEW=60 ECO_HOLD_STAGES=4 ECO_HOLD_WINDOW=10 \
+eco_settings := ECO_HOLD_TARGET=3 ECO_SETUP_FLOOR=3 ECO_CLOCK_SLEW=60 ECO_HOLD_STAGES=4 ECO_HOLD_WINDOW=10 ECO_SETUP_WINDOW=150 \
   ECO_SPLIT_WIRE=15 ECO_SPLIT_FANOUT=8 ECO_SPLIT_SLACK=15
 comma := ,
 empty :=

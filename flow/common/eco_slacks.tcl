@@ -14,7 +14,7 @@
 #   hold  ENDPOINT  HOLD_SLACK  SETUP_SLACK
 #   slew  PIN       SLEW        LIMIT
 #   clock PIN       SLEW
-#   setup ENDPOINT  SETUP_SLACK   (every endpoint that misses setup)
+#   setup ENDPOINT  SETUP_SLACK   (every endpoint within ECO_SETUP_WINDOW ps)
 # The clock rows are register clock pins whose slew is over ECO_CLOCK_SLEW
 # (ps), the sign-off's clock slew limit.
 source flow/common/libs.tcl
@@ -36,16 +36,29 @@ set ends {}
 foreach path $paths {
   lappend ends [list [$path pin] [expr {[$path slack] * 1e12}]]
 }
+# Their setup slack at this corner, from the worst setup path to each
+set setup_of [dict create]
+if {[llength $ends]} {
+  set pins [lmap end $ends {lindex $end 0}]
+  foreach path [find_timing_paths -path_delay max -to $pins -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set setup_of [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]
+  }
+}
 foreach end $ends {
   lassign $end pin hold
-  set setup [get_property $pin slack_max]
-  puts $out [join [list hold [get_full_name $pin] [format %.2f $hold] [format %.2f $setup]] \t]
+  set name [get_full_name $pin]
+  if {![dict exists $setup_of $name]} {
+    utl::error FLW 152 "no setup path to $name"
+  }
+  puts $out [join [list hold $name [format %.2f $hold] [format %.2f [dict get $setup_of $name]]] \t]
   incr rows
 }
 
-# Setup misses
+# Setup slack of every endpoint within ECO_SETUP_WINDOW ps. An endpoint
+# near hold at one corner may have its least setup at another, where it is
+# not near hold, so the ECO takes setup from these rows of every table.
 set setups 0
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_WINDOW)]
 set ends {}
 foreach path $paths {
   lappend ends [list [$path pin] [expr {[$path slack] * 1e12}]]
@@ -80,4 +93,4 @@ close $out
 if {[regexp {VIOLATED} $text] && $slews == 0} {
   utl::error FLW 150 "slew report not parsed"
 }
-utl::info FLW 151 "eco slacks $corner [file tail [lindex [split $::env(MODE_SDC) ,] 0]]: $rows endpoints within $window ps of hold, $setups setup misses, $slews slew pins, $clocks clock pins over $::env(ECO_CLOCK_SLEW) ps"
+utl::info FLW 151 "eco slacks $corner [file tail [lindex [split $::env(MODE_SDC) ,] 0]]: $rows endpoints within $window ps of hold, $setups endpoints within $::env(ECO_SETUP_WINDOW) ps of setup, $slews slew pins, $clocks clock pins over $::env(ECO_CLOCK_SLEW) ps"

@@ -170,6 +170,7 @@ set so_setup [dict create]
 set slew_pins {}
 set clock_pins {}
 set setup_misses [dict create]
+set setup_worst [dict create]
 foreach table $::env(ECO_SLACKS) {
   set stream [open $table]
   set lines [split [string trim [read $stream]] "\n"]
@@ -192,8 +193,8 @@ foreach table $::env(ECO_SLACKS) {
       }
       setup {
         lassign $fields - name setup
-        if {![dict exists $setup_misses $name] || $setup < [dict get $setup_misses $name]} {
-          dict set setup_misses $name $setup
+        if {![dict exists $setup_worst $name] || $setup < [dict get $setup_worst $name]} {
+          dict set setup_worst $name $setup
         }
       }
       clock {
@@ -205,6 +206,16 @@ foreach table $::env(ECO_SLACKS) {
         utl::error FLW 160 "unknown row in $table: $line"
       }
     }
+  }
+}
+# Setup of each endpoint near hold: the least of its hold rows and its
+# setup rows at every corner; the misses are the setup rows under 0.
+dict for {name setup} $setup_worst {
+  if {[dict exists $so_setup $name] && $setup < [dict get $so_setup $name]} {
+    dict set so_setup $name $setup
+  }
+  if {$setup < 0} {
+    dict set setup_misses $name $setup
   }
 }
 set slew_pins [lsort -unique $slew_pins]
