@@ -110,9 +110,10 @@ signoff-top: build/kenyaite_noc/6_final.gds signoff-quad
 # The top's checks in groups, each run with its own folder. On a 47 GB
 # machine the sign-off command's own process was killed out of memory in
 # whole runs of the top (35 to 40 GB, runs/signoff.rst); run one group at a
-# time, with nothing large beside it.
-top_groups := lock,design,size,placement,bench,structure,grid,equiv,coverage,crossings,parasitics,electrical,slack,corners,rtl,gatesim,macros,power,ir,mutants,antenna,frozen,rebuilt \
-  drc clocks,sdc,constrained,exceptions lvs routing levels,goals,faults,record
+# time, with nothing large beside it. goals and record read the figures of
+# the bench and the other checks, so they run in the first group with them.
+top_groups := lock,design,size,placement,bench,structure,grid,equiv,coverage,crossings,parasitics,electrical,slack,corners,rtl,gatesim,macros,power,ir,mutants,antenna,frozen,rebuilt,goals,record \
+  drc clocks,sdc,constrained,exceptions lvs routing levels,faults
 .PHONY: signoff-top-groups
 signoff-top-groups: build/kenyaite_noc/6_final.gds
 	@index=0; status=0; for group in $(top_groups); do index=$$((index + 1)); \

@@ -46,10 +46,10 @@ just before that commit took them in.
 | SLVT share, partition | <= 28% of cells | 20.9% placed, 19.3% after global route and routed (42,634 cells) | same runs | cf9e54c, 0f15114 |
 | Partition global route | no overflow | 0 gcells over capacity; setup -10.3 ps (6 endpoints), hold -17.3 ps at FF (163 endpoints) after repair with routed parasitics and delay buffers behind the `l2_req` inputs (setup -69.8 ps, hold -43.3 ps at cf9e54c before) | `make THREADS=8 build/noc_quad/5_grt.odb`, runs/partition_closure.rst | 7922ddc |
 | Partition detailed route | no violation | 0 violations after 49 passes, no antenna violation, 466,989 um of wire, 3 h 33 min at ten threads, 24.5 GB at peak; from iteration 28 its last 5 or 6 markers lay beside one strap pair's via stacks in `u_rsp1` (the route of 7922ddc ended with 1) | `make THREADS=8 ROUTE_THREADS=10 build/noc_quad/5_route.odb`, runs/partition_closure.rst | 7e7b6d7 |
-| Partition timing after routing, flow's repair | no negative slack | 128 threshold-voltage swaps, every wire kept; setup -18.0 ps at extraction after them; the final stage's report: setup -28.8 ps, hold -15.1 ps; hold and slew are not repaired after routing, open | `make THREADS=8 ROUTE_THREADS=10 build/noc_quad/6_final.gds`, runs/partition_closure.rst | 7e7b6d7 |
-| Partition sign-off, setup and hold | no negative slack | setup -28.5 ps (326 endpoints, `peer2_rsp_out_credit` into `u_rsp1` output registers, func, SS); hold -2.4 ps at SS, -8.2 ps at TT (`l2_req_flit` into the ingress registers) and -15.1 ps at FF (121 endpoints, a scan path in `u_rsp1` and `l2_req_flit`); output setup met, open | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
-| Partition sign-off, slew | within the library limit | 34 pins over 0.32 ns at SS (worst 0.357 ns), 16 at TT, 32 at FF, open | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
-| Partition sign-off, LVS and routing | no short or open | LVS PASS and routing PASS (no open, short or router marker) | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
+| Partition timing after routing, flow's repair and ECO | no negative slack | 128 threshold-voltage swaps, every wire kept (7e7b6d7: final stage setup -28.8 ps, hold -15.1 ps); then the ECO stage (`flow/common/route_eco.tcl`): targets from each corner alone, delay cells for hold where setup at every corner keeps 3 ps, locked placement of every old cell, route of the touched nets; its final stage reads setup -28.5 ps and hold -8.9 ps (81 endpoints). Its clock, slew and setup steps made the route of large nets take detours (setup -168.1 ps, hold -194.3 ps) and are off for the partition; open | `make THREADS=8 ROUTE_THREADS=10 build/noc_quad/6_final.gds`, runs/partition_closure.rst ('ECO on the routed partition') | 7e7b6d7, 23abad2 |
+| Partition sign-off, setup and hold | no negative slack | with the ECO stage (82 delay cells on the routed database, 300 nets rerouted, route clean): setup -28.6 ps (348 endpoints, `peer2_rsp_out_credit` into `u_rsp1` output registers, func, SS); hold -0.4 ps at SS (1), -4.0 ps at TT (9) and -9.1 ps at FF (83, `l2_req_flit` into the ingress registers, which have no setup room for a delay cell); before the ECO (7e7b6d7) setup -28.5 ps, hold -2.4 / -8.2 / -15.1 ps (121 at FF); open | `make THREADS=8 ROUTE_THREADS=10 build/noc_quad/6_final.gds`, `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('ECO on the routed partition') | 23abad2 |
+| Partition sign-off, slew | within the library limit | 37 pins over 0.32 ns at SS (worst 0.357 ns), 16 at TT, 32 at FF with the ECO stage (34 / 16 / 32 before it); the ECO's slew step rerouted large nets into detours and is off, open | same run | 23abad2 |
+| Partition sign-off, LVS and routing | no short or open | LVS PASS and routing PASS (no open, short or router marker), before and after the ECO stage | same run; runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7, 23abad2 |
 | Top cells (own logic) | about 63,000 estimated (corrected from 19,000, doc/plan.rst, Top cell count), 126,000 allowed | 62,736 synthesised (buffers and ties aside), 78,457 placed; size PASS | `signoff run signoff/kenyaite_noc.toml --only lock,size` at fc313a2, `make THREADS=6 build/kenyaite_noc/3_place.odb` | 76d7447, 915268a |
 | Top placed slack | >= -42 ps | -14.2 ps (TNS -14.2 ps, one endpoint) with the routed partition's views | same run, runs/placement.rst | 915268a |
 | Top placed slack, revised outline | >= -42 ps | -22.3 ps on 74,253 cells with the placed partition's views carrying the routed partition's insertion; FLOORPLAN PASS with clock_pin measured from the middle of the row of partitions (-0.49 um; it failed at 5.46 um from the die centre at d4346d0) | `make THREADS=4 QUAD_VIEWS=place build/kenyaite_noc/3_place.odb`, `make check-floorplan-top`, runs/top_closure.rst | ef0c5ea |
