@@ -97,42 +97,43 @@ constraints of both levels in both modes, and both levels placed within
 the -42 ps placed-slack goal. The RTL is frozen at 76d7447
 (runs/freeze.rst). Two changes followed, each with a review finding as its
 reason: `noc_regs` at 5120fd5 (case S4) and the second credit register on
-the wrapping links at a53012f (finding T1). Equivalence has not run on
-either, since it needs final netlists. The first full pass took both levels to a routed database
+the wrapping links at a53012f (finding T1). Equivalence (the sign-off
+command's equiv and rtl checks) passes on both levels' final netlists
+after them (runs/partition_closure.rst, runs/top_closure.rst). The first full pass took both levels to a routed database
 and GDS with the sign-off command run on each (runs/signoff.rst).
 
 In progress: the partition, rebuilt from synthesis at 7e7b6d7 (the tree
-of 449ee2c), routed with no router violation after 49 passes and passes
-LVS, DRC, routing and parasitics in sign-off, with FLOORPLAN PASS at 59.6%
-and every scan chain shifting (runs/partition_closure.rst, 'Sign-off run
-of the rebuilt partition', recorded with --record). Its sign-off leaves
-setup -28.5 ps at SS on the peer credits into `u_rsp1`, hold -2.4 / -8.2 /
--15.1 ps at SS / TT / FF (the `l2_req` inputs and a scan path in
-`u_rsp1`), clock slew 85.5 ps at TT on 42 pins and port register skew up
-to 55.3 ps on the latest gate group, 34 slew pins at SS and IR 2.042% on
-VSS. The `l2_req` hold misses come from the input registers' clock against
-the reference register across the corners, which leaves about 35 ps of
-setup at SS for about 22 ps of hold at FF; five clock tree trials at
-global route moved the misses but did not remove them, and none went into
-the flow. Repair after routing swaps threshold voltages only: an
-incremental detailed route after added or resized cells broke untouched
-nets in every trial, so hold and slew are not repaired after routing. The
-top, rebuilt on the placed partition's views with hold repaired at FF
-alone after its tree, meets setup and hold at each corner alone at global
-route (runs/top_closure.rst); its uncapped detailed route was stopped at
-half its first pass, since beside the partition's route the 47 GB machine
-could not hold it, and it has not run since. On the clean partition
-route's final views the top reaches global route with no overflow and hold
-met at FF alone after its tree; the stage reads setup +25.7 ps, a fresh
-route in a scratch session -21.8 ps at SS (runs/top_closure.rst, 'Global
-route on the routed partition's final views').
+of 449ee2c), routed with no router violation after 49 passes, and then
+taken through an ECO stage on its routed database (from 23abad2: delay
+cells for hold where setup at every corner allows, every old cell locked,
+only the touched nets rerouted, route clean). Its sign-off with the ECO
+passes LVS, DRC, routing, parasitics and 20 other checks and leaves setup
+-28.6 ps at SS on the peer credit into `u_rsp1`, hold -0.4 / -4.0 / -9.1 ps
+at SS / TT / FF on `l2_req` input registers that have no setup room for a
+delay cell, clock slew 85.5 ps at TT on 42 pins and port register skew up
+to 55.3 ps on one gate group, 37 slew pins at SS and IR 2.042% on VSS
+(runs/partition_closure.rst, 'ECO on the routed partition'). The ECO's
+clock, slew and setup steps (leaf upsizes, driver upsizes, net splits)
+work in the edit but the route of the large nets they touch took long
+detours, so they are off for the partition.
 
-Open: the partition's setup, hold, clock slew and port register skew, its
-slew pins and IR drop on VSS, and an incremental route that works after
-repair; the top's detailed route and sign-off on final partition views;
-insertion and skew through the hierarchy on routed databases; the late
-change's moved outputs (-74.1 ps at SS, review T3) and everything of it on
-routed bases, `make handoff` and the release run.
+The top, built on the clean partition route's final views (before the
+ECO stage), routed clean after seven passes in 66.6 minutes
+(runs/top_closure.rst, 'Detailed route on the routed partition's final
+views'). Its sign-off groups (runs/top_closure.rst, 'Sign-off groups on the
+routed top'): setup -13.6 ps on one endpoint and hold -8.4 ps at FF on
+four, 404 slew pins at SS and 3 over capacitance on long link wires;
+clocks (port register skew 27.4 ps, clock slew 35.0 ps at TT), sdc,
+constrained, exceptions, crossings, DRC, bench, equivalence and 15 other
+checks pass; IR reads 7.98% / 9.09% (the 'tool:' row).
+
+Open: the partition's setup, its `l2_req` hold, clock slew and port
+register skew, slew pins and IR drop on VSS; the top's slew pins, its
+last setup and hold misses (the ECO stage has not run on the top), its
+LVS and routing checks, and the top rebuilt on the partition's views from
+the ECO stage; insertion and skew through the hierarchy on routed
+databases; the late change on routed bases (its moved outputs read
+-74.1 ps at SS, review T3), `make handoff` and the release run.
 
 ### Where the sign-off command cannot serve the top
 
