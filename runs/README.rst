@@ -90,6 +90,12 @@ noc_quad RVT chain, l2_req      global route  -23.1     -23.1       -23.1       
 noc_quad detailed route         49 passes     n/a       n/a         n/a           0         0       15,365    7e7b6d7
 noc_quad sign-off, clean route  sign-off      -28.5     -1,602.0    -15.1         n/a       0       15,365    7e7b6d7
 noc_quad route, 449ee2c tree    33+ passes    n/a       n/a         n/a           0         5       15,365    2d2acce
+kenyaite_noc detailed route     7 passes      n/a       n/a         n/a           0         0       129,897   2c2ec20
+kenyaite_noc final, extracted   final         -13.6     -13.6       -8.4          0         0       129,897   2c2ec20
+kenyaite_noc sign-off groups    sign-off      -13.6     -13.6       -8.4          n/a       0       129,897   2c2ec20
+noc_quad ECO, four steps        final         -168.1    -52,238.0   -194.3        n/a       0       15,365    3ccd020
+noc_quad ECO, hold cells        sign-off      -36.1     -2,883.0    -9.5          n/a       0       15,365    f5ddf0e
+noc_quad ECO, setup all corners sign-off      -28.6     -1,734.0    -9.1          n/a       0       15,365    23abad2
 ==============================  ============  ========  ==========  ============  ========  ======  ========  ========
 
 The partition's placement overflow (45 gcells) and the top's (2,083 and
@@ -119,6 +125,13 @@ Their hold is over both corners; the fast corner alone reads -10.2 ps on
 
 The own drop row is ``make top-ir``: 1.44% on VDD and 1.42% on VSS at the
 via stacks, 11.19% and 10.67% at the landing macros (top_ir.rst).
+
+The top's sign-off row is its groups of ``make signoff-top-groups``; its
+DRC count is what the deck judged in the 274 of 1,368 windows that it drew.
+The partition's ECO rows are the stage of ``flow/common/route_eco.tcl`` on
+the clean route of 7e7b6d7, each in a copy of the build folder; their DRC
+column is the ECO route's last count (the hold-cell runs' sign-off DRC
+also passed).
 
 The late-change row is a trial on a placed top with its clock tree, before
 repair: the worst ``l2_`` setup (outputs) and hold (inputs) of all sixteen
