@@ -78,9 +78,9 @@ just before that commit took them in.
 | Static IR drop, partition | <= 2.0% (from the top's via stacks down) | 2.042% on VSS at the register file `g_port[1].u_rob/u_ram_hi` in sign-off (VDD passes); the flow's own analysis, fed at the same via stacks, reads 1.74% / 1.74% on the global route (5.33% / 5.12% with M4 straps at 0f15114), open | `signoff run signoff/noc_quad.toml -j 8 --record`; `flow/common/ir.tcl` on `5_grt.odb`, runs/partition_closure.rst | 7e7b6d7 |
 | Static IR drop, top | <= 1.0% (M9 pins to the via stacks) | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, its solver joining each partition's supply pin at the middle of each M5 strap (a row with reason 'tool:' in signoff/pending); own estimate (`make top-ir`, standing in): 1.44% / 1.42% at the via stacks over the partitions and 11.19% / 10.67% at the landing macros, open | `signoff run signoff/kenyaite_noc.toml`; `make top-ir`, runs/top_ir.rst | 7d2a34e; 39a329a on 7d2a34e |
 | DRC, partition | no class beyond a stock block's | PASS on the deck's 36 windows | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
-| DRC and LVS, top | clean | DRC: 4,212 markers in 24 rules in 247 of 1,232 windows; LVS: no verdict, the sign-off command was killed out of memory (42.9 GB) in its LVS check (a row with reason 'tool:'); the router's 7,577 short markers stand in for shorts only, and nothing yet for opens, open | `signoff run --only drc`, `--only lvs`, runs/signoff.rst | 7d2a34e |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: open slack, clocks (clock slew 85.5 ps at TT on 42 pins, port register skew 55.3 ps at FF), electrical, ir (VSS 2.042%); routing and record failed only on their stale pending rows, since removed; 23 checks passed, LVS and DRC among them | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
-| Top sign-off | SIGNOFF PASS | run in groups (whole runs killed out of memory): 17 checks passed; open: size, slack; failed: electrical, ir (reason 'tool:'), drc, levels; no verdict: lvs (killed out of memory, 'tool:'), routing (same), clocks, sdc, constrained and exceptions (still in their timing audits) | `make signoff-top-groups` groups, runs/signoff.rst | 7d2a34e |
+| DRC and LVS, top | clean | DRC: nothing judged in the 274 of 1,368 windows that the deck drew (112,763 markers in 21 rules that stock blocks break too); LVS PASS (7 of 7, 598 s, about 5 GB; killed out of memory at 42.9 GB on the first floorplan's route of 7d2a34e); both failed only on their stale pending rows, since removed | `signoff run --only drc`, `--only lvs`, runs/top_closure.rst ('Sign-off groups on the routed top') | 2c2ec20 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN with the ECO stage: 24 checks passed (LVS, DRC, routing, equivalence, bench among them); open: slack, clocks (clock slew 85.5 ps at TT on 42 pins, port register skew 55.3 ps at FF), electrical (37 slew pins at SS), ir (VSS 2.042%) | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('ECO on the routed partition') | 23abad2 |
+| Top sign-off | SIGNOFF PASS | run in groups: lock, size, design, placement, structure, grid, equiv, rtl, bench, macros, parasitics, corners, coverage, power, gatesim, mutants, goals, crossings, clocks, sdc, constrained, exceptions, DRC, LVS and routing pass; open: slack (setup -13.6 ps, hold -8.4 ps), electrical (404 slew pins at SS, 3 over capacitance), ir ('tool:'), levels (the partition's report); a whole run was not tried | `make signoff-top-groups` groups, runs/top_closure.rst ('Sign-off groups on the routed top') | 2c2ec20 |
 
 ## Status
 
@@ -137,14 +137,14 @@ databases; the late change on routed bases (its moved outputs read
 
 ### Where the sign-off command cannot serve the top
 
-Three of the command's checks give no usable verdict on the top, and each
+One of the command's checks gives no usable verdict on the top, and it
 stands in signoff/pending with a reason that starts with 'tool:'. Its IR
-check joins each partition's supply pin at the middle of every M5 strap, so
-a partition's current runs along its own straps, and `make top-ir` stands
-in with each partition's current drawn at its via stacks. Its routing and
-LVS checks were killed out of memory on the 47 GB machine, and `make
-route-markers` (the detailed router's own count from its log) stands in for
-routing and for shorts. Nothing stands in yet for opens at the top.
+check joins each partition's supply pin to one node at the partition's
+middle, so a partition's current runs along its own straps, and `make
+top-ir` stands in with each partition's current drawn at its via stacks.
+Its routing and LVS checks, killed out of memory on the first floorplan's
+route, both pass on the clean route of the revised top (about 5 GB for
+LVS), and their 'tool:' rows are removed (runs/top_closure.rst).
 
 ## Tools
 
