@@ -94,8 +94,18 @@ guarded {
   need_file "level settings" flow/$design/setup.tcl
   source flow/$design/setup.tcl
   set mode [setting FLAT_MODE func]
-  set sdc_file [setting FLAT_SDC [dict get {func constraints/DESIGN.sdc shift constraints/DESIGN_shift.sdc} $mode]]
-  set sdc_file [string map [list DESIGN $design] $sdc_file]
+  # The mode's SDC files, as the sign-off configuration lists them: the
+  # top's func mode also reads its scan-idle file, which cuts setup from
+  # scan_in (FLAT_SDC, one file or several, overrides them).
+  set mode_sdcs [dict create \
+    noc_quad,func {constraints/noc_quad.sdc} \
+    noc_quad,shift {constraints/noc_quad_shift.sdc} \
+    kenyaite_noc,func {constraints/kenyaite_noc.sdc constraints/kenyaite_noc_scan_idle.sdc} \
+    kenyaite_noc,shift {constraints/kenyaite_noc_shift.sdc}]
+  if {![dict exists $mode_sdcs $design,$mode]} {
+    stop "no constraints listed for $design in mode $mode"
+  }
+  set sdc_file [setting FLAT_SDC [dict get $mode_sdcs $design,$mode]]
   set netlist [setting FLAT_NETLIST build/$design/6_final.v]
   set level_spef [setting FLAT_SPEF build/$design/6_final.spef]
   set fault [setting FLAT_FAULT ""]
@@ -118,7 +128,9 @@ guarded {
     dict set block_spef $block [setting FLAT_BLOCK_SPEF build/$block/6_final.spef]
   }
 
-  need_file "$mode constraints" $sdc_file
+  foreach file $sdc_file {
+    need_file "$mode constraints" $file
+  }
   need_file "netlist of $design" $netlist
   dict for {block path} $block_netlist {
     need_file "netlist of $block" $path
@@ -217,7 +229,9 @@ guarded {
 
   # Constraints
   set ::clock_tree_built 1
-  quiet_read "constraints $sdc_file" [list read_sdc $sdc_file]
+  foreach file $sdc_file {
+    quiet_read "constraints $file" [list read_sdc $file]
+  }
   set_propagated_clock [all_clocks]
   puts "$check constraints read ([elapsed])"
 
