@@ -63,7 +63,7 @@ just before that commit took them in.
 | Top global route on the routed partition's views | no overflow, no negative slack | 0 gcells over capacity on the views of the clean partition route, 66.0% after the tree, hold at FF alone repaired from -17.8 to +6.0 ps after the tree; the stage's reading setup +25.7 ps and hold +5.0 ps (each corner alone: SS +25.7 / +18.0 ps, FF +244.8 / +5.0 ps), but a session that routes again reads setup -21.8 ps at SS and hold -0.06 ps at FF on 1 endpoint; 182 slew misses at SS; not routed, open | `make THREADS=6 ROUTE_THREADS=10 build/kenyaite_noc/5_grt.odb`, `make stage-corners`, runs/top_closure.rst | daee59f |
 | Top detailed route | no violation | 0 violations after 7 passes on the global route of the partition's final views (33,912 after the first), no antenna violation, 1,475,023 um of wire, 66.6 min at ten threads, 29.3 GB at peak (41,661 after one pass on the first floorplan at 7d2a34e) | `make THREADS=6 ROUTE_THREADS=10 build/kenyaite_noc/5_route.odb`, runs/top_closure.rst ('Detailed route on the routed partition's final views') | 2c2ec20 |
 | Top timing after routing | no negative slack | sign-off, group 1 (design, timing, electrical, power, IR and the function checks): setup -13.6 ps (func, SS, 1 endpoint: `u_quad1/peer2_req_in_credit` into `u_link_3_2/req_credit_out_reg`), hold -8.4 ps at FF (4 endpoints, the scan path into `top_rst_n_reg/SI`), func and shift alike; 404 pins over the 0.32 ns slew limit at SS (worst 0.698 ns), 53 at TT, 45 at FF, 3 over capacitance; open (-790.1 ps / -592.7 ps on the first floorplan at 7d2a34e) | `signoff run signoff/kenyaite_noc.toml --only` with group 1 of `make signoff-top-groups`, `-j 4`, runs/top_closure.rst ('Sign-off groups on the routed top') | 2c2ec20 |
-| Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition and 21 of 21 at the top on the routed databases | `make scan-final`, runs/scan.rst | 0f15114 and 7d2a34e |
+| Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition (with its ECO stage, 23abad2) and 21 of 21 at the top (routed top of 2c2ec20) | `scripts/scan_shift.sh` (the `make scan-final` commands), runs/scan.rst, runs/partition_closure.rst, runs/top_closure.rst | 23abad2, 2c2ec20 |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | flops 261.6 to 337.3 ps (75.7 ps) at SS and 167.2 to 242.1 ps (74.9 ps) at FF, routed and extracted; with the register files' early write clocks 185.9 to 360.4 ps (CLOCK FAIL, skew 174.6 ps); the latest sink `u_rsp2/g_input[1].entry_flit[414]_reg`, on a leaf 96 um across, open | `scripts/clock_insertion.tcl` (the `make flat-quad` command by hand), a scratch session with the final SPEF, runs/partition_closure.rst | 7e7b6d7 |
 | Partition clock tree, scripted (P3) | every sink within about 300 ps, spread within about 60 ps | flops 280.4 to 333.4 ps at SS (53 ps spread, mean 299.6 ps) and flop clock slew 47.7 ps at TT, with placement parasitics; 2,769 hold cells (2,814 before), 1,653 of them ahead of input ports; not yet measured routed and extracted, open | `make THREADS=8 build/noc_quad/4_cts.odb`, runs/partition_closure.rst | 75c7166 |
 | Late change, north margin (R4) | no overflow | 139 gcells over capacity in the north margin and 96 in the east end margin (1,154 in all, base 402), open: the margins must widen | `make late-pins` on the routed top, runs/congestion.rst | ae3da4c on 7d2a34e |
@@ -72,9 +72,9 @@ just before that commit took them in.
 | Late change trial on the placed top with its tree | l2_ at 400 ps, met | 864 pins moved (432 on M4, 432 on M6), 2,872 repeaters; before repair at SS setup -106.6 ps, hold -43.4 ps; repair did not converge and was stopped (dd5ac2b); with repair limited to the links (6e30a97) the inputs meet 400 ps at SS and FF (setup +6.0 ps, hold +6.9 ps) and the moved outputs miss by 74.1 ps at SS (review T3), 3.82% of the top's logic cells changed, clock arrivals unchanged with placement estimates; open until a routed base exists | `eco/kenyaite_noc.tcl` on a copy of the trial's clock tree database, runs/late_change.rst | dd5ac2b; 6e30a97 |
 | RTL freeze | declared | frozen at 76d7447 with the top's size open (runs/freeze.rst) | | 76d7447 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
-| Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | clk at SS: 824.4 to 1,533.2 ps, skew 708.9 ps; at FF: 470.3 to 932.5 ps, skew 462.2 ps (partition copies 837.0 to 972.4 ps at SS); reg_clk 299.7 to 368.4 ps, skew 68.7 ps; open | `scripts/clock_insertion.tcl` (`make flat-top`), runs/flat_timing.rst | 7d2a34e and 0f15114 |
+| Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | routed top on the partition of 7e7b6d7: clk sinks 370.4 to 558.0 ps at SS (every one within 595 ps) and 251.3 to 387.7 ps at FF; skew 187.6 / 136.4 ps, from a register file's early write clock to the partition's latest leaf; reg_clk 290.4 to 333.3 ps (42.9 ps); skew open (first pass at 7d2a34e: 824.4 to 1,533.2 ps) | `scripts/clock_insertion.tcl` (the `make flat-top` command by hand), runs/top_closure.rst | 2c2ec20 |
 | Flat timing, partition | no negative slack | func: setup -28.9 ps (SS, 343 endpoints), hold -2.8 ps (SS) and -15.1 ps (FF); shift: setup met, hold -5.5 ps (SS) and -14.1 ps (FF), open | `make flat-quad` (func) and its shift command by hand, runs/partition_closure.rst | 7e7b6d7 |
-| Flat timing across the hierarchy | no negative slack | on the first-pass routed top: func setup -1,382.3 ps (SS, 8,802 endpoints), hold -598.9 ps (SS) and -404.5 ps (FF); shift setup met, hold -192.2 ps (SS) and -223.5 ps (FF); open | `make flat-top`, runs/flat_timing.rst | 7d2a34e |
+| Flat timing across the hierarchy | no negative slack | routed top: func setup -392.2 ps (SS, 347 endpoints: long link wires whose slew reaches 1,236 ps at the partition's first cell) and -1.9 ps (FF, 2), hold -15.1 ps at FF (293, the partition's own `l2_req` registers); shift setup met, hold -9.0 ps at FF (7); open | `scripts/flat_timing.tcl` (the `make flat-top` commands by hand), runs/top_closure.rst | 470859d on 2c2ec20 |
 | Static IR drop, partition | <= 2.0% (from the top's via stacks down) | 2.042% on VSS at the register file `g_port[1].u_rob/u_ram_hi` in sign-off (VDD passes); the flow's own analysis, fed at the same via stacks, reads 1.74% / 1.74% on the global route (5.33% / 5.12% with M4 straps at 0f15114), open | `signoff run signoff/noc_quad.toml -j 8 --record`; `flow/common/ir.tcl` on `5_grt.odb`, runs/partition_closure.rst | 7e7b6d7 |
 | Static IR drop, top | <= 1.0% (M9 pins to the via stacks) | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, its solver joining each partition's supply pin at the middle of each M5 strap (a row with reason 'tool:' in signoff/pending); own estimate (`make top-ir`, standing in): 1.44% / 1.42% at the via stacks over the partitions and 11.19% / 10.67% at the landing macros, open | `signoff run signoff/kenyaite_noc.toml`; `make top-ir`, runs/top_ir.rst | 7d2a34e; 39a329a on 7d2a34e |
 | DRC, partition | no class beyond a stock block's | PASS on the deck's 36 windows | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
