@@ -187,7 +187,8 @@ the routed partition ``noc_quad_route.png`` (M2 to M5 from the GDS of the
 clean route of 7e7b6d7,
 drawn by ``$PYTHON_EXE flow/common/gds_image.py build/noc_quad/6_final.gds
 runs/noc_quad_route.png 800``), and the routed top ``kenyaite_noc_route.png``
-(from its GDS in the same way, see routing.rst), and
+(from the GDS of the clean route of the revised top at 2c2ec20 in the same
+way; routing.rst described the first floorplan's picture), and
 ``kenyaite_noc_late_pins_overflow.png``, the gcells over capacity in the
 late change's trial route. ``kenyaite_noc_place.png`` and that map are
 now the revised top's (``make top`` image of its placement at d4346d0, and

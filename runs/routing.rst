@@ -221,7 +221,7 @@ extracted the unfinished route and read setup -567.2 ps (2,681 endpoints,
 TNS -234,799.1 ps) and hold -592.7 ps (10,070 endpoints) at the flow's
 corners, with 240,225 instances, fillers and decap included. Its GDS
 stream merged the routed partition's GDS with no orphan cell; the
-register files stay black boxes. ``kenyaite_noc_route.png`` is drawn from
-that GDS (``$PYTHON_EXE flow/common/gds_image.py
+register files stay black boxes. ``kenyaite_noc_route.png`` was drawn from
+that GDS (it now shows the clean route of the revised top, top_closure.rst) (``$PYTHON_EXE flow/common/gds_image.py
 build/kenyaite_noc/6_final.gds runs/kenyaite_noc_route.png 800``). The
 sign-off command has not run on the top yet.
