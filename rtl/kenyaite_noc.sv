@@ -6,7 +6,7 @@
 module kenyaite_noc
   import noc_pkg::*;
 #(
-  parameter int FLIT_BUFFER_DEPTH = 3
+  parameter int FLIT_BUFFER_DEPTH = FLIT_BUFFER_DEPTH_BUILD
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -121,7 +121,9 @@ module kenyaite_noc
   assign link_ready = start_count == 4'(READY_COUNT);
 
   // Partitions, west to east
-  noc_quad u_quad0 (
+  noc_quad #(
+    .FLIT_BUFFER_DEPTH(FLIT_BUFFER_DEPTH)
+  ) u_quad0 (
     .clk,
     .rst_n(quad_rst_n[0]),
     .scan_en,
@@ -184,7 +186,9 @@ module kenyaite_noc
     .cfg_busy(quad_busy[0])
   );
 
-  noc_quad u_quad1 (
+  noc_quad #(
+    .FLIT_BUFFER_DEPTH(FLIT_BUFFER_DEPTH)
+  ) u_quad1 (
     .clk,
     .rst_n(quad_rst_n[1]),
     .scan_en,
@@ -247,7 +251,9 @@ module kenyaite_noc
     .cfg_busy(quad_busy[1])
   );
 
-  noc_quad u_quad2 (
+  noc_quad #(
+    .FLIT_BUFFER_DEPTH(FLIT_BUFFER_DEPTH)
+  ) u_quad2 (
     .clk,
     .rst_n(quad_rst_n[2]),
     .scan_en,
@@ -310,7 +316,9 @@ module kenyaite_noc
     .cfg_busy(quad_busy[2])
   );
 
-  noc_quad u_quad3 (
+  noc_quad #(
+    .FLIT_BUFFER_DEPTH(FLIT_BUFFER_DEPTH)
+  ) u_quad3 (
     .clk,
     .rst_n(quad_rst_n[3]),
     .scan_en,

@@ -39,4 +39,11 @@ package noc_pkg;
   localparam int RESET_DEPTH = 4;
   localparam int LINK_START_CYCLE = 16;
 
+  // Entries of each switch input's flit buffer, and the l2_req credits that
+  // each port returns after a network reset (2 to 4). The one place that sets
+  // the depth for a build: it is the default of both kenyaite_noc and
+  // noc_quad, the partition macro is synthesised with it, and kenyaite_noc
+  // passes its own parameter to every partition.
+  localparam int FLIT_BUFFER_DEPTH_BUILD = 3;
+
 endpackage

@@ -6,7 +6,7 @@
 module noc_quad
   import noc_pkg::*;
 #(
-  parameter int FLIT_BUFFER_DEPTH = 3
+  parameter int FLIT_BUFFER_DEPTH = FLIT_BUFFER_DEPTH_BUILD
 ) (
   input  logic clk,
   input  logic rst_n,
