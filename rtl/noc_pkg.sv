@@ -39,11 +39,15 @@ package noc_pkg;
   localparam int RESET_DEPTH = 4;
   localparam int LINK_START_CYCLE = 16;
 
-  // Entries of each switch input's flit buffer, and the l2_req credits that
-  // each port returns after a network reset (2 to 4). The one place that sets
-  // the depth for a build: it is the default of both kenyaite_noc and
-  // noc_quad, the partition macro is synthesised with it, and kenyaite_noc
-  // passes its own parameter to every partition.
+  // Flit buffer depth of a build (2 to 4)
+  // It is the default of both kenyaite_noc and noc_quad, so the partition is
+  // synthesised with the top's depth, and kenyaite_noc passes its own
+  // parameter to every partition. A build at another depth defines
+  // FLIT_BUFFER_DEPTH for every file.
+`ifdef FLIT_BUFFER_DEPTH
+  localparam int FLIT_BUFFER_DEPTH_BUILD = `FLIT_BUFFER_DEPTH;
+`else
   localparam int FLIT_BUFFER_DEPTH_BUILD = 3;
+`endif
 
 endpackage
