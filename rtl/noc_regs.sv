@@ -2,10 +2,12 @@
 // the network clock, where we issue one access on the cfg bus once link_ready
 // allows, wait for the quads' read data and raise an acknowledge that is
 // synchronised back. Address and data cross without synchronisers, because the
-// handshake holds them stable while they are sampled. A network reset clears
-// the acknowledge, and reg_ack does not rise while it lasts, so an access that
-// the host still requests is issued again after link_ready, over the defaults,
-// and only then acknowledged.
+// handshake holds them stable while they are sampled. The request is offered
+// to clk only until reg_ack rises, so each access is done once. A network
+// reset reaches reg_clk as a notice with a handshake of its own: the reg_clk
+// side marks the request that it holds when it takes the notice, and no access
+// starts until it has. A marked access is done again after the reset, with a
+// CTRL write's enable cleared, and only then acknowledged.
 module noc_regs
   import noc_pkg::*;
 (
@@ -30,22 +32,33 @@ module noc_regs
 );
 
   logic port_rst_n;
-  logic network_up;
   logic request_q;
+  logic request_offer;
+  logic ack_next;
   logic held_write;
   logic [9:0] held_address;
   logic [31:0] held_wdata;
   logic ack_seen;
+  logic [1:0] ack_delay;
+  logic ack_late;
   logic ack_armed;
+  logic reset_held;
+  logic notice_seen;
+  logic notice_taken;
+  logic request_reset;
 
   logic port_ready;
   logic request_seen;
+  logic notice_back;
+  logic notice_owed;
+  logic notice;
+  logic notice_clear;
+  logic reset_hold;
   logic [2:0] access_stage;
   logic idle;
   logic start;
   logic finish;
   logic access_done;
-  logic held_over;
   logic enable_kept;
   logic [31:0] read_data;
 
@@ -57,40 +70,51 @@ module noc_regs
     .rst_n_out(port_rst_n)
   );
 
-  // Network reset, as the register port sees it
-  // It asserts at once and releases on reg_clk. An acknowledge that is still
-  // in the synchroniser when rst_n comes belongs to an access that the reset
-  // has undone, and the clk side clears it at its first edge in reset. The
-  // release comes two reg_clk edges after rst_n rises, when the synchroniser
-  // holds that cleared value, and a new acknowledge needs link_ready, 16 clk
-  // cycles (more than a reg_clk period) after the release.
-  reset_sync u_network_reset (
-    .clk(reg_clk),
-    .rst_n_in(rst_n),
-    .test_mode,
-    .rst_n_out(network_up)
-  );
-
   // Host handshake
   // An acknowledge left high by an abandoned access can still be in the
   // synchroniser when the port leaves reset, so it is only believed after it
-  // has been seen low once. reg_ack rises only while the network is out of
-  // reset, and once up it stays until the host drops its request, although
-  // a network reset clears the acknowledge behind it.
+  // has been seen low once. The acknowledge passes two registers more than
+  // reset_held, so one that a network reset has cleared on clk while it was
+  // still in the synchroniser is held back. Once up, reg_ack stays until the
+  // host drops its request. The request is offered to clk until reg_ack
+  // rises, and no longer, so that a network reset after the acknowledge
+  // cannot start the access again.
+  assign ack_late = ack_delay[1];
+  assign ack_next = reg_ack ? ack_late || request_q : ack_late && ack_armed && !reset_held;
+
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
       request_q <= 1'b0;
+      request_offer <= 1'b0;
+      ack_delay <= '0;
       ack_armed <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       request_q <= reg_req;
-      if (!ack_seen) begin
+      request_offer <= reg_req && !ack_next;
+      ack_delay <= {ack_delay[0], ack_seen};
+      if (!ack_late) begin
         ack_armed <= 1'b1;
       end
-      if (reg_ack) begin
-        reg_ack <= ack_seen || request_q;
-      end else begin
-        reg_ack <= ack_seen && ack_armed && network_up;
+      reg_ack <= ack_next;
+    end
+  end
+
+  // Network reset notice
+  // The request that is held when the notice is taken was raised before the
+  // reset or during it. It is marked, and a CTRL write that it carries leaves
+  // enable at 0, because the masks are back at their defaults and traffic
+  // must wait until software has programmed them again.
+  always_ff @(posedge reg_clk) begin
+    if (!port_rst_n) begin
+      notice_taken <= 1'b0;
+      request_reset <= 1'b0;
+    end else begin
+      notice_taken <= notice_seen;
+      if (!request_q || reg_ack) begin
+        request_reset <= 1'b0;
+      end else if (notice_seen) begin
+        request_reset <= 1'b1;
       end
     end
   end
@@ -107,21 +131,34 @@ module noc_regs
   end
 
   always_ff @(posedge reg_clk) begin
-    if (ack_seen && ack_armed && network_up && !reg_ack) begin
+    if (ack_next && !reg_ack) begin
       reg_rdata <= read_data;
     end
   end
 
+  // Crossings into reg_clk
   sync_cell u_ack_sync (
     .clk(reg_clk),
     .d(access_done),
     .q(ack_seen)
   );
 
+  sync_cell u_hold_sync (
+    .clk(reg_clk),
+    .d(reset_hold),
+    .q(reset_held)
+  );
+
+  sync_cell u_notice_sync (
+    .clk(reg_clk),
+    .d(notice),
+    .q(notice_seen)
+  );
+
   // Crossings into the network clock
   sync_cell u_request_sync (
     .clk,
-    .d(request_q),
+    .d(request_offer),
     .q(request_seen)
   );
 
@@ -131,12 +168,44 @@ module noc_regs
     .q(port_ready)
   );
 
+  sync_cell u_notice_echo_sync (
+    .clk,
+    .d(notice_taken),
+    .q(notice_back)
+  );
+
+  // Reset notice, clk side
+  // Every network reset leaves a notice owed. Once the reset is over, the
+  // notice is raised until the reg_clk side echoes it, and then it stays low
+  // until the echo is gone, so that every notice is seen at reg_clk however
+  // close two resets come. reset_hold covers the reset and the whole
+  // exchange, and holds back reg_ack.
+  assign notice_clear = !notice_owed && !notice && !notice_back;
+
+  always_ff @(posedge clk) begin
+    if (!port_ready) begin
+      notice_owed <= 1'b1;
+      notice <= 1'b0;
+    end else if (!rst_n) begin
+      notice_owed <= 1'b1;
+    end else if (notice_owed && !notice && !notice_back) begin
+      notice_owed <= 1'b0;
+      notice <= 1'b1;
+    end else if (notice && notice_back) begin
+      notice <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_hold <= !rst_n || !notice_clear;
+  end
+
   // Access sequence
   // cfg_valid is high in cycle t, the quads hold their read data from t+2,
   // and we sample it at the end of t+3.
   assign idle = !cfg_valid && access_stage == '0;
   assign finish = rst_n && access_stage[2];
-  assign start = rst_n && port_ready && link_ready && idle && request_seen && !access_done;
+  assign start = rst_n && port_ready && link_ready && notice_clear && idle && request_seen && !access_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,10 +217,7 @@ module noc_regs
     end
   end
 
-  // A CTRL write whose request is seen here while the network reset is
-  // asserted is applied with enable cleared. The masks are back at their defaults by then,
-  // so traffic must wait until software has reprogrammed them and set enable.
-  assign enable_kept = held_wdata[0] && !(held_over && held_address == ADDR_CTRL);
+  assign enable_kept = held_wdata[0] && !(request_reset && held_address == ADDR_CTRL);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -169,24 +235,15 @@ module noc_regs
   end
 
   // Acknowledge
-  // Both resets clear it. After a network reset, an access that the host
-  // still requests is issued again from the held fields, which the host keeps
-  // still until reg_ack rises, and acknowledged when it finishes.
+  // Both resets clear it. It drops once the request is withdrawn, which
+  // happens as reg_ack rises.
   always_ff @(posedge clk) begin
     if (!port_ready) begin
       access_done <= 1'b0;
-      held_over <= 1'b0;
-    end else begin
-      if (finish && request_seen) begin
-        access_done <= 1'b1;
-      end else if (!rst_n || (idle && !request_seen)) begin
-        access_done <= 1'b0;
-      end
-      if (!rst_n && request_seen) begin
-        held_over <= 1'b1;
-      end else if (finish || !request_seen) begin
-        held_over <= 1'b0;
-      end
+    end else if (finish && request_seen) begin
+      access_done <= 1'b1;
+    end else if (!rst_n || (idle && !request_seen)) begin
+      access_done <= 1'b0;
     end
   end
 

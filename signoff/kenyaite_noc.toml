@@ -66,8 +66,8 @@ reason = "the channel returns the read's 5-bit landing slot in the low tag bits 
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["*request_q_reg"]
-reason = "the host's request, registered on reg_clk, enters a two-flop synchroniser on clk"
+from = ["*request_offer_reg"]
+reason = "the host's request, registered on reg_clk until reg_ack rises, enters a two-flop synchroniser on clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -80,14 +80,24 @@ from = ["*access_done_reg"]
 reason = "the acknowledge enters a two-flop synchroniser on reg_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["*reset_hold_reg", "*notice_reg"]
+reason = "the network reset reaches reg_clk only as these two registered levels on clk, each through a two-flop synchroniser: one holds back reg_ack, the other asks the reg_clk side to mark the request it holds"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*notice_taken_reg"]
+reason = "the reg_clk side's echo of the reset notice enters a two-flop synchroniser on clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*read_data*"]
 reason = "the read data is held from the end of the access and loaded on reg_clk only as the synchronised acknowledge rises"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*held_write*", "*held_address*", "*held_wdata*"]
-reason = "the write flag, address and data are held on reg_clk from the edge that registers the request, and loaded on clk only when the synchronised request starts an access"
+from = ["*held_write*", "*held_address*", "*held_wdata*", "*request_reset_reg"]
+reason = "the write flag, address and data are held on reg_clk from the edge that registers the request, and the reset mark from the edge that takes the notice; clk loads them only when the synchronised request starts an access, which waits for the synchronised echo of the notice"
 
 # Resets
 [[crossing]]
@@ -102,15 +112,6 @@ from = ["reg_rst_n"]
 modes = ["func"]
 reason = "the register port reset asserts asynchronously at its own reset_sync, which releases it on reg_clk"
 
-# The network reset into the register port: u_regs.u_network_reset is a
-# reset synchroniser on reg_clk, which top_rst_n_reg asserts asynchronously
-# and which releases on reg_clk.
-[[crossing]]
-scheme = "reset"
-from = ["top_rst_n_reg"]
-modes = ["func"]
-reason = "the network reset, released on clk by top_rst_n_reg, asserts the register port's network-reset synchroniser asynchronously, and that synchroniser releases it on reg_clk"
-
 # Scan inputs in functional mode
 [[crossing]]
 scheme = "static"
@@ -118,6 +119,20 @@ from = ["scan_in"]
 to = ["u_quad*.scan_in"]
 modes = ["func"]
 reason = "in functional mode scan_en is 0, so no scan flop behind a partition's scan_in captures it; the chains shift only in shift mode, which times scan_in against clk, and the functional mode cuts its setup"
+
+# The same bench at the other allowed flit buffer depths. The workload run
+# stays at the planned depth, whose throughput the goal is set for.
+[[extra_bench]]
+top = "kenyaite_noc_tb"
+files = ["tb/kenyaite_noc_tb.sv"]
+defines = ["FLIT_BUFFER_DEPTH=2"]
+plusargs = ["+test=write_read +seed=12", "+test=mixed,net_reset +seed=13", "+test=tags,slots"]
+
+[[extra_bench]]
+top = "kenyaite_noc_tb"
+files = ["tb/kenyaite_noc_tb.sv"]
+defines = ["FLIT_BUFFER_DEPTH=4"]
+plusargs = ["+test=write_read +seed=14", "+test=mixed,net_reset +seed=15", "+test=tags,slots"]
 
 # Coverage
 [[coverage.exclude]]

@@ -20,6 +20,19 @@ module kenyaite_noc_tb;
   localparam int WRITE_RELEASE_LIMIT = 60;
   localparam real SHARE_TOLERANCE = 0.4;
 
+  // Register port across a network reset: an acknowledge may still reach the
+  // host within three reg_clk cycles after rst_n falls, and a CTRL write
+  // raised this many reg_clk cycles after rst_n rises is applied as written.
+  localparam real ACK_AFTER_FALL_NS = 3 * REG_PERIOD_NS;
+  localparam int CTRL_SETTLE_CYCLES = 12;
+
+  // Flit buffer depth of the build under test (2 to 4)
+`ifdef FLIT_BUFFER_DEPTH
+  localparam int BUFFER_DEPTH = `FLIT_BUFFER_DEPTH;
+`else
+  localparam int BUFFER_DEPTH = 3;
+`endif
+
   localparam logic [9:0] ADDR_CTRL = 10'h000;
   localparam logic [9:0] ADDR_STATUS = 10'h001;
   localparam logic [9:0] ADDR_MASK = 10'h010;
@@ -36,7 +49,7 @@ module kenyaite_noc_tb;
   typedef enum int {TRAFFIC_READS, TRAFFIC_MIXED} traffic_t;
   typedef enum int {ENABLE_OFF, ENABLE_PENDING, ENABLE_ON} enable_t;
   typedef enum int {FLIT_READ, FLIT_WRITE, FLIT_DATA, FLIT_LAST} flit_kind_t;
-  typedef enum int {HOST_IDLE, HOST_WAIT_ACK, HOST_WAIT_DROP} host_state_t;
+  typedef enum int {HOST_IDLE, HOST_WAIT_ACK, HOST_HOLD, HOST_WAIT_DROP} host_state_t;
 
   typedef struct {
     bit write;
@@ -155,6 +168,11 @@ module kenyaite_noc_tb;
   int edge_index = -1;
   int reset_edges = 0;
   realtime accept_time = 1.0e9;
+  realtime fall_time = -1.0e9;
+  realtime release_time = -1.0e9;
+  bit strict_ack = 1'b0;
+  bit ack_given = 1'b0;
+  bit host_hold_req = 1'b0;
   enable_t enable_state = ENABLE_OFF;
   bit held_over = 1'b0;
   mask_set_t masks = DEFAULT_MASKS;
@@ -994,21 +1012,31 @@ module kenyaite_noc_tb;
         end
         HOST_WAIT_ACK: begin
           if (reg_ack) begin
-            if (!rst_n || $realtime < accept_time) begin
-              fail($sformatf("reg_ack for address %h before cycle 16 after the network reset", active.addr));
-            end
             if (active.check && reg_rdata !== active.data) begin
               fail($sformatf("%s (address %h) reads %h, expected %h", active.what, active.addr, reg_rdata, active.data));
             end
             host_rdata = reg_rdata;
-            next_reg_req = 1'b0;
             if (active.write && active.addr == ADDR_CTRL) enable_state = active.data[0] && !held_over ? ENABLE_ON : ENABLE_OFF;
             held_over = 1'b0;
             host_wait = 0;
-            host_state = HOST_WAIT_DROP;
+            if (host_hold_req) begin
+              host_state = HOST_HOLD;
+            end else begin
+              next_reg_req = 1'b0;
+              host_state = HOST_WAIT_DROP;
+            end
           end else if (++host_wait > 400) begin
             fail($sformatf("no reg_ack for address %h within 400 reg_clk cycles", active.addr));
             finish_bench();
+          end
+        end
+        // The handshake sets no time for step 3, so the host may keep reg_req
+        // up after the acknowledge, and reg_ack must stay up with it.
+        HOST_HOLD: begin
+          if (!reg_ack) fail($sformatf("reg_ack for address %h fell while reg_req is 1", active.addr));
+          if (!host_hold_req) begin
+            next_reg_req = 1'b0;
+            host_state = HOST_WAIT_DROP;
           end
         end
         HOST_WAIT_DROP: begin
@@ -1027,6 +1055,28 @@ module kenyaite_noc_tb;
         end
       endcase
     end
+  end
+
+  // One acknowledge for each request
+  // reg_ack rises only while reg_req is 1, once for each request. It may
+  // still rise within three reg_clk cycles after rst_n falls, for an access
+  // that had finished before the reset, and otherwise not before cycle 16
+  // after the release. strict_ack drops that allowance, for tests that place
+  // the reset while the acknowledge is still in the synchroniser.
+  always @(negedge rst_n) fall_time = $realtime;
+  always @(posedge rst_n) release_time = $realtime;
+  always @(posedge reg_req) ack_given = 1'b0;
+
+  always @(posedge reg_ack) begin
+    if (!reg_req) begin
+      fail("reg_ack rose while reg_req is 0");
+    end else if (ack_given) begin
+      fail("reg_ack rose a second time for one request");
+    end else if ((!rst_n || $realtime < accept_time) && (strict_ack || $realtime - fall_time > ACK_AFTER_FALL_NS)) begin
+      fail($sformatf("reg_ack for address %h rose %0.3f ns after rst_n fell, before cycle 16 after the release",
+                     reg_addr, $realtime - fall_time));
+    end
+    ack_given = 1'b1;
   end
 
   // An access counts as held over a network reset when reg_req rises while rst_n is low
@@ -1106,7 +1156,18 @@ module kenyaite_noc_tb;
     rst_n = 1'b1;
   endtask
 
+  // A CTRL write that the host raises soon after a network reset may count
+  // as held over it, so the host waits the settling time first.
+  task automatic wait_ctrl_settle();
+    realtime settled;
+    @(negedge clk);
+    settled = release_time + CTRL_SETTLE_CYCLES * REG_PERIOD_NS * 1ns;
+    if ($realtime < settled) #(settled - $realtime);
+  endtask
+
   task automatic enable_traffic();
+    wait_registers();
+    wait_ctrl_settle();
     queue_write(ADDR_CTRL, 32'h1);
     wait_registers();
     settle_credits();
@@ -1118,7 +1179,7 @@ module kenyaite_noc_tb;
     if (depth == 0) begin
       depth = req_credit[0];
       $display("l2_req credits per port: %0d", depth);
-      if (depth < 2 || depth > 4) fail($sformatf("port 0 received %0d l2_req credits, outside 2 to 4", depth));
+      if (depth != BUFFER_DEPTH) fail($sformatf("port 0 received %0d l2_req credits, expected FLIT_BUFFER_DEPTH = %0d", depth, BUFFER_DEPTH));
     end
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
@@ -1386,8 +1447,10 @@ module kenyaite_noc_tb;
     wait_cycles(1000);
     stop_traffic();
     wait_idle(3000, "traffic to the far partitions");
+    // The floor of 500 is set for the planned depth of 3. The links' credits
+    // bound this traffic, so it scales with the depth of the build.
     $display("reads between partitions two apart: %0d", far_requests);
-    if (far_requests < 500) fail($sformatf("only %0d reads crossed to the far partitions", far_requests));
+    if (far_requests < 500 * BUFFER_DEPTH / 3) fail($sformatf("only %0d reads crossed to the far partitions", far_requests));
     check_idle(1'b1);
   endtask
 
@@ -1600,23 +1663,28 @@ module kenyaite_noc_tb;
     for (int i = 0; i < 4; i++) queue_port_counters($urandom_range(PORTS - 1), "after traffic since the reset");
     wait_registers();
 
-    // CTRL write raised right after the release. The host raises reg_req half a
-    // reg_clk period after it takes the access, and rst_n rises within the 1.5 ns
-    // before that, so the request reaches the network clock well before cycle 16.
+    // CTRL write raised within one reg_clk cycle after the settling time. The
+    // host raises reg_req half a reg_clk period after it takes the access, so
+    // posting it half a period before the settling time ends puts the rise
+    // within the next period. It must be applied as written.
     begin
       int posted;
+      realtime raised;
       @(negedge clk);
       rst_n = 1'b0;
       wait_cycles($urandom_range(20, 5));
-      posted = post_access(1'b1, ADDR_CTRL, 32'h1);
-      wait (host_started == posted);
-      #(REG_PERIOD_NS / 2.0 * 1ns - 1.5ns);
-      @(negedge clk);
       rst_n = 1'b1;
+      #((CTRL_SETTLE_CYCLES * REG_PERIOD_NS - REG_PERIOD_NS / 2.0) * 1ns);
+      posted = post_access(1'b1, ADDR_CTRL, 32'h1);
+      @(posedge reg_req);
+      raised = $realtime - release_time;
+      if (raised < CTRL_SETTLE_CYCLES * REG_PERIOD_NS || raised > (CTRL_SETTLE_CYCLES + 1) * REG_PERIOD_NS) begin
+        fail($sformatf("reg_req rose %0.3f ns after the release, so the CTRL test does not hold", raised));
+      end
       wait_registers();
-      if (enable_state != ENABLE_ON) fail("reg_req rose before rst_n, so the CTRL test does not hold");
+      if (enable_state != ENABLE_ON) fail("the CTRL write counted as held over the reset, so the CTRL test does not hold");
       settle_credits();
-      queue_check(ADDR_CTRL, 32'h1, "CTRL written straight after the reset");
+      queue_check(ADDR_CTRL, 32'h1, "CTRL written after the settling time");
       queue_check(ADDR_STATUS, 32'h0, "STATUS after the reset");
       wait_registers();
     end
@@ -1765,11 +1833,12 @@ module kenyaite_noc_tb;
   //
   // The window comes from the latency of an access on the idle port, which
   // we measure first: counted from the reg_clk edge that registers reg_req,
-  // reg_ack rises at edge A. With a two-flop synchroniser behind an output
-  // register, the acknowledge enters the first flop at edge A - 2 and the
-  // second at edge A - 1. rst_n falls 1 to 7 ns after edge A - 2, or 0.5 to
-  // 5 ns after edge A - 1, which leaves the block at least three clk cycles
-  // of the reset before edge A.
+  // reg_ack rises at edge A. The acknowledge passes a two-flop synchroniser
+  // and two more registers, so it enters the first flop at edge A - 4 and the
+  // second at edge A - 3, while the reset takes two edges through its own
+  // synchroniser. rst_n falls 1 to 7 ns after edge A - 4, or 0.5 to 5 ns
+  // after edge A - 3, which leaves at least three clk cycles for the reset to
+  // reach the register port's clk side before edge A - 2.
   task automatic access_across_reset(input bit write, input logic [9:0] addr, input logic [31:0] data,
                                      input bit second_flop, input string what);
     int posted;
@@ -1785,21 +1854,23 @@ module kenyaite_noc_tb;
       edges++;
     end while (!reg_ack);
     wait (host_done == posted);
-    if (edges - 1 < 3) fail($sformatf("reg_ack rose %0d reg_clk edges after the request, too soon for a two-flop synchroniser", edges - 1));
+    if (edges - 1 < 5) fail($sformatf("reg_ack rose %0d reg_clk edges after the request, too soon for the synchroniser and two registers", edges - 1));
 
     posted = post_access(write, addr, data);
     wait (host_started == posted);
     @(posedge reg_req);
-    repeat (edges - 2 + (second_flop ? 1 : 0)) @(posedge reg_clk);
+    repeat (edges - 4 + (second_flop ? 1 : 0)) @(posedge reg_clk);
     offset_ns = second_flop ? 0.5 + 0.5 * $urandom_range(9) : 1.0 + 0.5 * $urandom_range(12);
     #(offset_ns * 1ns);
     @(negedge clk);
     if (reg_ack) fail($sformatf("%s: reg_ack rose before rst_n fell, so the test does not hold", what));
     $display("%s: rst_n falls %0.1f ns after the acknowledge enters synchroniser flop %0d", what, offset_ns, second_flop ? 2 : 1);
+    strict_ack = 1'b1;
     rst_n = 1'b0;
     wait_cycles($urandom_range(40, 8));
     rst_n = 1'b1;
     wait (host_done == posted);
+    strict_ack = 1'b0;
     if (host_aborted) fail($sformatf("%s: abandoned across the network reset", what));
   endtask
 
@@ -1869,6 +1940,120 @@ module kenyaite_noc_tb;
     start_traffic(TRAFFIC_MIXED, 40);
     wait_idle(4000, "traffic after the resets");
     check_idle(1'b1);
+  endtask
+
+  // A CTRL write of 1 raised just before a short network reset must leave
+  // enable at 0, however short the reset. Swept over the fall 0.2 to 5.2 ns
+  // after reg_req rises and resets of 2 to 20 clk cycles (low at two rising
+  // clk edges at least), with the masks programmed and CTRL at 1 first.
+  task automatic test_ctrl_short_reset();
+    int lengths [9] = '{2, 3, 4, 5, 6, 8, 10, 14, 20};
+    mask_set_t new_masks = random_masks();
+    queue_write(ADDR_CTRL, 32'h0);
+    queue_masks(new_masks);
+    wait_registers();
+    masks = new_masks;
+    /*verilator unroll_disable*/
+    for (int length_index = 0; length_index < 9; length_index++) begin
+      /*verilator unroll_disable*/
+      for (int offset = 0; offset < 6; offset++) begin
+        int posted;
+        string what = $sformatf("CTRL write raised %0.1f ns before a reset of %0d.5 clk cycles",
+                                0.2 + offset, lengths[length_index]);
+        enable_traffic();
+        posted = post_access(1'b1, ADDR_CTRL, 32'h1);
+        @(posedge reg_req);
+        #((0.2 + offset) * 1ns);
+        rst_n = 1'b0;
+        #((lengths[length_index] + 0.5) * period_ns * 1ns);
+        rst_n = 1'b1;
+        wait (host_done == posted);
+        if (host_aborted) fail($sformatf("%s: abandoned", what));
+        if (enable_state != ENABLE_OFF) fail($sformatf("%s: not counted as held over the reset", what));
+        queue_check(ADDR_CTRL, 32'h0, what);
+        wait_registers();
+        wait_cycles(40);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < PORTS; p++) begin
+          if (req_credit[p] != 0) fail($sformatf("%s: port %0d got l2_req credits", what, p));
+        end
+      end
+    end
+    enable_traffic();
+    build_work_sets(6);
+    start_traffic(TRAFFIC_MIXED, 20);
+    wait_idle(3000, "traffic after CTRL writes across short resets");
+    check_idle(1'b0);
+  endtask
+
+  // A read that finishes in the network clock about when a short network
+  // reset reaches it. Either its acknowledge comes through with the value
+  // from before the reset, or the read is done again after the reset and
+  // returns the default. The host must see one reg_ack for it, and none once
+  // it has gone idle. Swept over the fall 4 to 64 ns after reg_req rises, in
+  // 3 ns steps, and resets of 2 to 4 clk cycles.
+  task automatic test_read_then_reset();
+    int kept = 0;
+    int repeated = 0;
+    logic [31:0] default_high = 32'(DEFAULT_MASKS[3][34:32]);
+    queue_write(ADDR_CTRL, 32'h0);
+    /*verilator unroll_disable*/
+    for (int length = 2; length <= 4; length++) begin
+      /*verilator unroll_disable*/
+      for (int offset = 4; offset <= 64; offset += 3) begin
+        int posted;
+        logic [31:0] value = 32'($urandom_range(7, 1)) ^ default_high;
+        queue_write(ADDR_MASK + 10'h7, value);
+        wait_registers();
+        masks = DEFAULT_MASKS;
+        posted = post_access(1'b0, ADDR_MASK + 10'h7, '0);
+        @(posedge reg_req);
+        #(offset * 1ns);
+        rst_n = 1'b0;
+        #((length + 0.1) * period_ns * 1ns);
+        rst_n = 1'b1;
+        wait (host_done == posted);
+        if (host_rdata === value) kept++;
+        else if (host_rdata === default_high) repeated++;
+        else fail($sformatf("MASK3_HI read across a reset %0d ns after the request returns %h, neither %h nor the default",
+                            offset, host_rdata, value));
+        // the monitors fail any reg_ack from here on
+        repeat (20) @(posedge reg_clk);
+      end
+    end
+    $display("MASK3_HI reads across a short reset: %0d kept the value from before it, %0d were done again", kept, repeated);
+  endtask
+
+  // An acknowledged access, with the host still holding reg_req, when a long
+  // network reset comes within one reg_clk cycle. The access must not be done
+  // again, and reg_ack must fall once the host drops reg_req and stay at 0.
+  // A CTRL write of 1 and a counter read, 16 cases each: resets of 60 to 100
+  // clk cycles, and reg_req dropped 0 to 15 ns after rst_n rises.
+  task automatic test_ack_then_reset();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 32; round++) begin
+      int posted;
+      bit ctrl_write = round < 16;
+      if (ctrl_write) begin
+        wait_registers();
+        wait_ctrl_settle();
+      end
+      host_hold_req = 1'b1;
+      if (ctrl_write) posted = post_access(1'b1, ADDR_CTRL, 32'h1);
+      else posted = post_access(1'b0, ADDR_COUNT + 10'($urandom_range(31)), '0);
+      wait (host_state == HOST_HOLD);
+      #($urandom_range(9000) * 1ps);
+      rst_n = 1'b0;
+      #(($urandom_range(100, 60) * period_ns) * 1ns);
+      rst_n = 1'b1;
+      #($urandom_range(15000) * 1ps);
+      host_hold_req = 1'b0;
+      wait (host_done == posted);
+      repeat (20) @(posedge reg_clk);
+      masks = DEFAULT_MASKS;
+    end
+    queue_check(ADDR_CTRL, 32'h0, "CTRL after a reset behind an acknowledged CTRL write");
+    wait_registers();
   endtask
 
   task automatic test_hash_mask();
@@ -2027,6 +2212,9 @@ module kenyaite_noc_tb;
       "reg_reset": test_reg_reset();
       "reset_in_write": test_reset_in_write();
       "reset_in_ack": test_reset_in_ack();
+      "ctrl_short_reset": test_ctrl_short_reset();
+      "read_then_reset": test_read_then_reset();
+      "ack_then_reset": test_ack_then_reset();
       "hash_mask": test_hash_mask();
       "reset_masks": test_reset_masks();
       "fairness": test_fairness();
