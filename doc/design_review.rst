@@ -215,7 +215,7 @@ answer, marked planned where it has not been made.
        cycles).
      - moderate
      - None yet. The specification states the channel latency that the 0.4
-       goal assumes (up to about 100 cycles). With 64 slots the model gives
+       goal assumes (up to about 90 cycles). With 64 slots the model gives
        0.442 after 120 cycles, which is a change of the architecture and
        needs its own review.
      - ``model/noc_model.py --table --channel-latency 120``.

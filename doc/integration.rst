@@ -170,11 +170,13 @@ estimates only, and it has not been run on a routed base.
 Reset and the first credits
 ===========================
 
-``rst_n`` and ``reg_rst_n`` may assert and release at any time. The block
-releases each one on its own clock through a two-flop synchroniser. Both
-clocks must run while the resets are low, because every register but the
-synchroniser flops resets synchronously (*kenyaite-noc design plan*,
-'Clocks and resets'). Every valid and credit output is 0 from the third rising edge of ``clk``
+Each reset may assert and release at any time, and stays low for at least
+two rising edges of its own clock. The block releases each one on its own
+clock through a two-flop synchroniser. Both clocks must run while the resets
+are low, because every register but the synchroniser flops resets
+synchronously (*kenyaite-noc design plan*, 'Clocks and resets'). ``reg_clk``
+may stop while neither reset is low and no register access is in progress.
+Every valid and credit output is 0 from the third rising edge of ``clk``
 after ``rst_n`` falls. Edge 0 below is the first rising edge of ``clk`` at
 which ``rst_n`` reads 1 (*kenyaite-noc interface*, 'Start after reset').
 

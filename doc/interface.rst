@@ -102,7 +102,9 @@ Link             Initial credits
 ``l2_req``       ``FLIT_BUFFER_DEPTH`` (3) per port from the block, sent only
                  while CTRL.enable is 1
 ``hbm_rsp``      4 per channel from the block, which lands every response
-                 flit without stalling and returns its credit
+                 flit without stalling and returns its credit. A flit that
+                 the block samples on edge e has its credit sampled by the
+                 channel on edge e+2, whatever ``l2_rsp`` does.
 ``l2_rsp``       1 to 8 from each requester, which returns them without
                  waiting for any of its requests to be accepted (see
                  *Requesters and channels*)
@@ -141,8 +143,9 @@ access that completes after cycle 16.
 Resets
 ======
 
-No port of the block accepts a flit, returns a credit or raises ``reg_ack``
-while the logic behind it is in reset.
+Each reset may assert and release at any time, and stays low for at least
+two rising edges of its own clock. No port of the block accepts a flit,
+returns a credit or raises ``reg_ack`` while the logic behind it is in reset.
 
 Network reset
 -------------
@@ -173,10 +176,13 @@ new read.
 Register-port reset
 -------------------
 
-``reg_rst_n`` alone abandons the handshake in flight, and ``reg_ack`` is 0
-while it lasts. The network keeps running, and keeps its masks and
+``reg_rst_n`` alone abandons the handshake in flight. ``reg_ack`` is 0 from
+the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls until the
+first access after the release. The host holds ``reg_req`` at 0 while
+``reg_rst_n`` is low. The network keeps running, and keeps its masks and
 CTRL.enable. An abandoned write may or may not have taken effect, so software
-repeats it. The first access after ``reg_rst_n`` rises completes normally.
+repeats it. The first access may start as soon as ``reg_rst_n`` rises, and
+completes normally.
 
 
 Register port
@@ -237,7 +243,8 @@ Case                               Outcome
 =================================  ==========================================
 Reads from one port                The responses come back in request order,
                                    beat 0 then beat 1 for each read, with tags
-                                   ascending modulo 64.
+                                   ascending modulo 64, starting at tag 0
+                                   after each network reset.
 Read after write, one port,        The read returns the data of the write.
 one sector
 Two ports, one sector              The order between the ports is free. Each
@@ -279,8 +286,11 @@ CTRL.enable.
 
 To change the masks while the block is running, software:
 
-1. stops every L2 slice from issuing requests, because clearing CTRL.enable
-   holds back new credits but not those a requester already holds,
+1. stops every L2 slice from issuing requests, once it has sent all four
+   data beats of every write it has started, because clearing CTRL.enable
+   holds back new credits but not those a requester already holds, and a
+   write whose beats still wait for credits would keep its switch outputs
+   with STATUS.busy at 1,
 2. writes 0 to CTRL,
 3. reads STATUS until busy is 0,
 4. writes the eight mask registers,

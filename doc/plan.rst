@@ -97,12 +97,12 @@ offers its oldest entry whose output has a credit, since the reorder buffer
 restores the order anyway. The response stage 2 keeps no credits towards the
 reorder buffer because every tag owns its sector there.
 
-A read takes the next of 64 tags of its port, in order, and may leave the
-stage-1 input buffer only while fewer than 64 reads of the port are
-outstanding. A read that finds no free tag waits at the head of the buffer,
-and the port's credits are held back behind it. The reorder buffer writes each
-response beat at ``{tag, beat}`` and drains the oldest tag in order, freeing
-the tag as it goes.
+A read takes the next of 64 tags of its port, in order, starting at tag 0
+after each network reset, and may leave the stage-1 input buffer only while
+fewer than 64 reads of the port are outstanding. A read that finds no free
+tag waits at the head of the buffer, and the port's credits are held back
+behind it. The reorder buffer writes each response beat at ``{tag, beat}``
+and drains the oldest tag in order, freeing the tag as it goes.
 
 The channel adapter reserves one of 32 landing slots when it issues a read,
 and the slot number travels to the channel in the request header. The
@@ -217,7 +217,8 @@ Cycle  Level  Register
 3      top    landing macro read, output straight to the partition
 4      quad   response stage-1 input buffer
 5      quad   stage-1 output register
-6      top    link register (cross links only)
+6      top    link register (cross links only, so a local response
+              takes 10)
 7      quad   stage-2 input buffer
 8      quad   stage-2 output register
 9      quad   reorder macro write
@@ -273,9 +274,10 @@ ones quoted above, with the same trend. Note that the figure also depends on
 the channel latency, because a landing slot is held from issue until both
 beats have left the adapter, so 32 slots bound the reads in flight per
 channel. At three entries the model gives 0.407 with channels that answer
-after 100 cycles and 0.387 after 120 cycles, so the 0.4 goal holds for
-channel latencies up to about 100 cycles. The bench's workload uses
-channels that answer after about 20 cycles.
+after 100 cycles and 0.387 after 120 cycles. The RTL gives 0.408 to 0.416
+with channels that answer after 90 cycles and 0.393 to 0.400 after 100, so
+the 0.4 goal holds for channel latencies up to about 90 cycles. The bench's
+workload uses channels that answer after about 20 cycles.
 
 The second credit register on the wrapping links costs about 0.01
 (``model/noc_model.py --long-links``, seeds 1 to 3). The same register on
@@ -364,9 +366,9 @@ cycle 16 after the release. An access that was in flight when ``rst_n``
 asserted completes after that, applied over the defaults, and is then
 acknowledged.
 
-A register-port reset alone abandons the handshake in flight, and
-``reg_ack`` stays 0 while it lasts. The network keeps running and keeps its
-masks and CTRL.enable.
+A register-port reset alone abandons the handshake in flight (see
+*kenyaite-noc interface*, 'Register-port reset', for ``reg_ack``). The
+network keeps running and keeps its masks and CTRL.enable.
 
 Network reset and hash masks
 ----------------------------
