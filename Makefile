@@ -66,7 +66,7 @@ check-floorplan-faults-top: build/kenyaite_noc/3_place.odb
 SIGNOFF_CORES := 8
 .PHONY: ci function early model four-state
 
-ci: function bench-faults four-state margin-faults ci-place check-floorplan-faults early
+ci: function bench-faults bench-depths four-state reset-crossing margin-faults ci-place check-floorplan-faults early
 
 function:
 	signoff run signoff/kenyaite_noc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/kenyaite_noc.function
@@ -80,6 +80,30 @@ function:
 .PHONY: bench-faults
 bench-faults:
 	scripts/bench_faults.sh --cores $(SIGNOFF_CORES) --out build/bench_faults
+
+# The network reset reaches no register as data except a synchroniser's
+# first stage (scripts/reset_crossing.py), on the top's synthesised netlist,
+# and a planted fault is rejected.
+RESET_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
+netlist_json = yosys -q -p "$(foreach lib,$(RESET_LIBS),read_liberty -lib $(lib);) read_verilog $(1); hierarchy -top kenyaite_noc; write_json $(2)"
+
+.PHONY: reset-crossing
+reset-crossing: build/kenyaite_noc/1_synth.v
+	@mkdir -p build/reset_crossing
+	$(call netlist_json,build/kenyaite_noc/1_synth.v,build/reset_crossing/synth.json)
+	python3 scripts/reset_crossing.py build/reset_crossing/synth.json --top kenyaite_noc --reset rst_n
+	$(call netlist_json,tests/cases/reset_crossing_unsynchronised.v,build/reset_crossing/fault.json)
+	@if python3 scripts/reset_crossing.py build/reset_crossing/fault.json --top kenyaite_noc --reset rst_n \
+	    > build/reset_crossing/fault.log 2>&1; then \
+	  echo "reset crossing check passed the planted fault, see build/reset_crossing/fault.log"; exit 1; fi
+	@grep -m1 "RESET CROSSING FAIL" build/reset_crossing/fault.log | sed 's/^/planted fault rejected: /'
+
+# The bench at flit buffer depths 2 and 4 (scripts/bench_depths.sh)
+.PHONY: bench-depths
+bench-depths:
+	scripts/bench_depths.sh --cores $(SIGNOFF_CORES) --out build/bench_depths
 
 early: build/noc_quad/3_place.odb build/kenyaite_noc/1_synth.v
 	signoff run signoff/noc_quad.toml --early build/noc_quad/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/noc_quad.early
@@ -99,7 +123,7 @@ four-state:
 # on each, and the project's own scripts on the final databases. Run it as
 # `make -k signoff`, so that one failing step does not hide the others.
 .PHONY: signoff signoff-quad signoff-top check-final scan-final
-signoff: signoff-quad signoff-top check-final scan-final four-state flat-quad flat-top flat-faults
+signoff: signoff-quad signoff-top check-final scan-final four-state reset-crossing bench-depths flat-quad flat-top flat-faults
 
 signoff-quad: build/noc_quad/6_final.gds
 	signoff run signoff/noc_quad.toml -j $(SIGNOFF_CORES) --out build/signoff/noc_quad

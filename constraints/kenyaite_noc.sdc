@@ -83,12 +83,13 @@ set_output_delay {*}$outside -max 300 [get_ports {scan_out[20]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[20]}]
 
 # Crossings between clk and reg_clk
-# The registered request and the register port's reset level cross into clk
-# through two-flop synchronisers. The write flag, address and data are held on
-# reg_clk from the request's edge and loaded on clk only once the synchronised
-# request starts an access. The acknowledge crosses back through a
-# synchroniser, and the read data is held until the synchronised acknowledge
-# loads it. Bound every crossing to one network period and drop hold.
+# The registered request, the register port's reset level and the echo of the
+# network reset notice cross into clk through two-flop synchronisers. The write
+# flag, address, data and reset mark are held on reg_clk and loaded on clk only
+# once the synchronised request starts an access. The acknowledge, the network
+# reset's hold level and its notice cross back through synchronisers, and the
+# read data is held until the synchronised acknowledge loads it. Bound every
+# crossing to one network period and drop hold.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]

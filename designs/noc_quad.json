@@ -42,11 +42,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency",
+      "+test=latency,ctrl_short_reset",
       "+test=write_read +seed=2",
       "+test=mixed +seed=3",
-      "+test=tags",
-      "+test=slots",
+      "+test=tags,read_then_reset",
+      "+test=slots,ack_then_reset",
       "+test=net_reset +seed=4",
       "+test=reg_reset +seed=5",
       "+test=reset_in_write,reset_in_ack",

@@ -192,22 +192,28 @@ answer, marked planned where it has not been made.
        the reset or before cycle 16, a read returned its value from before
        the reset, and a write was acknowledged before its replay landed.
      - moderate
-     - The network reset clears the acknowledge, and ``reg_ack`` rises only
-       while a ``reset_sync`` of ``rst_n`` on ``reg_clk`` is released, so an
-       acknowledge caught in the synchroniser never reaches the host. The
-       request stays high, the access is issued again from the held fields
-       after ``link_ready`` and acknowledged when it finishes. A raised
-       ``reg_ack`` stays up until the host drops its request. The replay of
-       a write from the cfg registers went with this, so a write whose
+     - The network reset clears the acknowledge on ``clk``. ``reg_ack`` is
+       held back by a registered level that covers the reset and crosses to
+       ``reg_clk`` through a two-flop synchroniser, and the acknowledge
+       passes two registers more than that level, so one that the reset
+       caught in its synchroniser never reaches the host. The request is
+       offered to ``clk`` until ``reg_ack`` rises and no longer. A caught
+       access is therefore done again from the held fields after
+       ``link_ready`` and the reset notice, and acknowledged when it
+       finishes, while an acknowledged one is never done again. The notice
+       marks a pending CTRL write, which then leaves enable at 0. A raised
+       ``reg_ack`` stays up until the host drops its request. A write whose
        ``reg_ack`` the host had already taken may be lost to the reset,
        which software repairs anyway by reprogramming after every reset.
      - ``+test=reset_in_ack``, run after ``reset_in_write``: a counter read,
        a mask write, a CTRL write and a mask read, with ``rst_n`` falling
        while the acknowledge is in the first flop and, in a second round, in
-       the second. On the RTL before the fix (77f22d8) the run failed with
-       11 errors (seven acknowledges before cycle 16 after the release,
-       four reads with values from before the reset); after it (5120fd5) it
-       passes, with bench, coverage and mutants (runs/function.rst).
+       the second, and no ``reg_ack`` allowed before cycle 16 after the
+       release. It failed on the first port (77f22d8) and passed on the
+       second (5120fd5). The present port (9fff503) takes the flops from the
+       longer path, and ``ctrl_short_reset``, ``read_then_reset`` and
+       ``ack_then_reset`` cover the rest (runs/function.rst, 'Register port
+       across a network reset').
    * - M1
      - Found with the reference model. Channels that answer after 120 cycles
        hold all 32 landing slots of a channel, and the workload falls to

@@ -199,7 +199,9 @@ While ``rst_n`` is low, every requester and channel must hold its own link
 state in reset, and a channel must drop every request that it accepted
 before the reset. Software programs the hash masks and then sets
 CTRL.enable through the register port, whose first access completes after
-cycle 16. With ``test_mode`` at 1 the synchronisers are passed by and the
+cycle 16. A CTRL write raised within 12 ``reg_clk`` cycles after ``rst_n``
+rises may count as held over the reset (*kenyaite-noc interface*, 'Network
+reset'). With ``test_mode`` at 1 the synchronisers are passed by and the
 table moves two edges earlier.
 
 

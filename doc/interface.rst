@@ -144,8 +144,9 @@ Resets
 ======
 
 Each reset may assert and release at any time, and stays low for at least
-two rising edges of its own clock. No port of the block accepts a flit,
-returns a credit or raises ``reg_ack`` while the logic behind it is in reset.
+two rising edges of its own clock. No port of the block accepts a flit or
+returns a credit while the logic behind it is in reset, and ``reg_ack``
+rises in a network reset only as described below.
 
 Network reset
 -------------
@@ -157,15 +158,22 @@ until the start described above. A network reset alone:
 * drops every flit, tag and landing slot in flight,
 * returns the hash masks to their defaults and clears CTRL.enable,
 * clears the counters,
-* holds every register access until cycle 16 after the release. An access
-  that was in flight when ``rst_n`` asserted completes after that, applied
-  over the defaults, and is then acknowledged. A CTRL write whose request
-  reaches the network clock while the reset is asserted is applied with
-  enable cleared, so traffic never restarts under the default masks. The
-  request reaches the network clock two ``reg_clk`` edges and two ``clk``
-  edges after ``reg_req`` rises. A CTRL write raised after the reset ends is
-  applied as written, and one raised within that delay of the release may
-  end either way.
+* holds every register access until cycle 16 after the release, and until
+  the register port has taken notice of the reset.
+
+An access that was in flight when ``rst_n`` asserted is done once after
+that, over the defaults, and then acknowledged. A CTRL write raised before
+``rst_n`` falls and not yet acknowledged leaves enable at 0, however short
+the reset, so traffic never restarts under the default masks. A CTRL write
+raised 12 cycles of ``reg_clk`` or more after ``rst_n`` rises is applied as
+written, and one raised in between may end either way.
+
+The reset reaches the ``reg_clk`` side of the port through synchronisers.
+An access that finished just before the reset can therefore still be
+acknowledged within three ``reg_clk`` cycles after ``rst_n`` falls, and it
+is then not done again. Apart from that, ``reg_ack`` does not rise from the
+fall until the access has been done after the reset. Either way each access
+is done once, and ``reg_ack`` rises once for each request.
 
 While ``rst_n`` is low, every requester and channel must ignore credits and
 flits from the block and reset its own link state, with its credit counters
@@ -269,10 +277,11 @@ Mask write while CTRL.enable is 0  Applied in all four partitions in the
                                    same cycle.
 Counter or STATUS read during      Returns the value of some cycle between
 traffic                            the request and the acknowledge.
-Register access in flight when     Completes after cycle 16, applied over
-``rst_n`` asserts                  the defaults, then acknowledged. A CTRL
-                                   write leaves enable at 0, so software
-                                   reprograms the masks and sets it again.
+Register access in flight when     Done once, over the defaults, and
+``rst_n`` asserts                  acknowledged after the reset (see Network
+                                   reset). A CTRL write leaves enable at 0,
+                                   so software reprograms the masks and sets
+                                   it again.
 =================================  ==========================================
 
 Changing the hash masks

@@ -274,9 +274,9 @@ ones quoted above, with the same trend. Note that the figure also depends on
 the channel latency, because a landing slot is held from issue until both
 beats have left the adapter, so 32 slots bound the reads in flight per
 channel. At three entries the model gives 0.407 with channels that answer
-after 100 cycles and 0.387 after 120 cycles. The RTL gives 0.408 to 0.416
-with channels that answer after 90 cycles and 0.393 to 0.400 after 100, so
-the 0.4 goal holds for channel latencies up to about 90 cycles. The bench's
+after 100 cycles and 0.387 after 120 cycles. The second credit register on
+the wrapping links costs about 0.01 (below), so the 0.4 goal holds for
+channel latencies up to about 90 cycles. The bench's
 workload uses channels that answer after about 20 cycles.
 
 The second credit register on the wrapping links costs about 0.01
@@ -336,8 +336,10 @@ Clock          Period  Use
 
 The two clocks are asynchronous. The register request crosses into ``clk``
 through a two-flop ``sync_cell``, and the internal acknowledge crosses back
-the same way. Address, write data and read data need no synchroniser
-because the four-phase handshake holds them stable while they are sampled.
+the same way. The request is offered to ``clk`` only until ``reg_ack``
+rises, so an access is never started twice. Address, write data and read
+data need no synchroniser because the four-phase handshake holds them
+stable while they are sampled.
 In scan shift both clocks run at 10 ns.
 
 Every register uses a synchronous reset, because the ASAP7 scan flops have
@@ -361,10 +363,21 @@ A network reset alone drops every flit, tag and landing slot in flight,
 returns the hash masks to their defaults, clears CTRL.enable and the
 counters. The requesters and channels reset their own link state with it,
 and a channel drops every request it accepted before the reset, so that no
-stale slot number ever comes back. The register port accepts no access until
-cycle 16 after the release. An access that was in flight when ``rst_n``
-asserted completes after that, applied over the defaults, and is then
-acknowledged.
+stale slot number ever comes back.
+
+The network reset reaches the ``reg_clk`` side of ``noc_regs`` only through
+synchronisers, since a ``reset_sync`` there would put the reset's
+asynchronous edge on ``reg_ack`` and the ``reg_rdata`` load. Two registered
+levels on ``clk`` cross. One covers the reset and the exchange below, and
+holds back ``reg_ack``. The acknowledge passes two registers more than this
+level on its way to ``reg_ack``, so one that the reset caught in its
+synchroniser never reaches the host. The other is a notice with a
+four-phase handshake of its own. It is raised once the reset is over, and
+the ``reg_clk`` side marks the request that it holds when it takes it. The
+``clk`` side starts no access until the echo of the notice has come and
+gone, so a marked CTRL write is always applied with enable cleared. The
+rules that this gives software are in the interface specification,
+'Network reset'.
 
 A register-port reset alone abandons the handshake in flight (see
 *kenyaite-noc interface*, 'Register-port reset', for ``reg_ack``). The

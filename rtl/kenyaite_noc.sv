@@ -5,9 +5,7 @@
 // holds back all credits until cycle 16 after rst_n rises at the pin.
 module kenyaite_noc
   import noc_pkg::*;
-#(
-  parameter int FLIT_BUFFER_DEPTH = FLIT_BUFFER_DEPTH_BUILD
-) (
+(
   input  logic clk,
   input  logic rst_n,
 
@@ -44,6 +42,10 @@ module kenyaite_noc
   // one cycle before the partitions do. Counted from the first edge out of
   // reset (edge 4), the count reaches this value at edge 15.
   localparam int READY_COUNT = LINK_START_CYCLE - RESET_DEPTH;
+
+  // The partitions are hardened alone, so the depth is the build's, from the
+  // package, at both levels and never a parameter of one instance.
+  localparam int FLIT_BUFFER_DEPTH = FLIT_BUFFER_DEPTH_BUILD;
 
   logic network_rst_n;
   logic [3:0] quad_rst_n;
@@ -121,9 +123,7 @@ module kenyaite_noc
   assign link_ready = start_count == 4'(READY_COUNT);
 
   // Partitions, west to east
-  noc_quad #(
-    .FLIT_BUFFER_DEPTH(FLIT_BUFFER_DEPTH)
-  ) u_quad0 (
+  noc_quad u_quad0 (
     .clk,
     .rst_n(quad_rst_n[0]),
     .scan_en,
@@ -186,9 +186,7 @@ module kenyaite_noc
     .cfg_busy(quad_busy[0])
   );
 
-  noc_quad #(
-    .FLIT_BUFFER_DEPTH(FLIT_BUFFER_DEPTH)
-  ) u_quad1 (
+  noc_quad u_quad1 (
     .clk,
     .rst_n(quad_rst_n[1]),
     .scan_en,
@@ -251,9 +249,7 @@ module kenyaite_noc
     .cfg_busy(quad_busy[1])
   );
 
-  noc_quad #(
-    .FLIT_BUFFER_DEPTH(FLIT_BUFFER_DEPTH)
-  ) u_quad2 (
+  noc_quad u_quad2 (
     .clk,
     .rst_n(quad_rst_n[2]),
     .scan_en,
@@ -316,9 +312,7 @@ module kenyaite_noc
     .cfg_busy(quad_busy[2])
   );
 
-  noc_quad #(
-    .FLIT_BUFFER_DEPTH(FLIT_BUFFER_DEPTH)
-  ) u_quad3 (
+  noc_quad u_quad3 (
     .clk,
     .rst_n(quad_rst_n[3]),
     .scan_en,

@@ -40,10 +40,8 @@ package noc_pkg;
   localparam int LINK_START_CYCLE = 16;
 
   // Flit buffer depth of a build (2 to 4)
-  // It is the default of both kenyaite_noc and noc_quad, so the partition is
-  // synthesised with the top's depth, and kenyaite_noc passes its own
-  // parameter to every partition. A build at another depth defines
-  // FLIT_BUFFER_DEPTH for every file.
+  // Both levels take it from here, so the partition macro and the top always
+  // agree. A build at another depth defines FLIT_BUFFER_DEPTH for every file.
 `ifdef FLIT_BUFFER_DEPTH
   localparam int FLIT_BUFFER_DEPTH_BUILD = `FLIT_BUFFER_DEPTH;
 `else

@@ -120,20 +120,6 @@ to = ["u_quad*.scan_in"]
 modes = ["func"]
 reason = "in functional mode scan_en is 0, so no scan flop behind a partition's scan_in captures it; the chains shift only in shift mode, which times scan_in against clk, and the functional mode cuts its setup"
 
-# The same bench at the other allowed flit buffer depths. The workload run
-# stays at the planned depth, whose throughput the goal is set for.
-[[extra_bench]]
-top = "kenyaite_noc_tb"
-files = ["tb/kenyaite_noc_tb.sv"]
-defines = ["FLIT_BUFFER_DEPTH=2"]
-plusargs = ["+test=write_read +seed=12", "+test=mixed,net_reset +seed=13", "+test=tags,slots"]
-
-[[extra_bench]]
-top = "kenyaite_noc_tb"
-files = ["tb/kenyaite_noc_tb.sv"]
-defines = ["FLIT_BUFFER_DEPTH=4"]
-plusargs = ["+test=write_read +seed=14", "+test=mixed,net_reset +seed=15", "+test=tags,slots"]
-
 # Coverage
 [[coverage.exclude]]
 module = "noc_channel_adapter"
