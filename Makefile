@@ -66,7 +66,7 @@ check-floorplan-faults-top: build/kenyaite_noc/3_place.odb
 SIGNOFF_CORES := 8
 .PHONY: ci function early model four-state
 
-ci: function bench-faults bench-depths four-state reset-crossing margin-faults ci-place check-floorplan-faults early
+ci: function bench-faults bench-depths four-state reset-crossing regs-window margin-faults ci-place check-floorplan-faults early
 
 function:
 	signoff run signoff/kenyaite_noc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/kenyaite_noc.function
@@ -100,6 +100,26 @@ reset-crossing: build/kenyaite_noc/1_synth.v
 	  echo "reset crossing check passed the planted fault, see build/reset_crossing/fault.log"; exit 1; fi
 	@grep -m1 "RESET CROSSING FAIL" build/reset_crossing/fault.log | sed 's/^/planted fault rejected: /'
 
+# Settling time of a CTRL write after a network reset (tb/noc_regs_window_tb.sv):
+# every write raised 12 reg_clk cycles or more after the release keeps its
+# enable. A settling time of 50 ns, under the latest marked write, must fail.
+REGS_WINDOW_FILES := rtl/noc_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/noc_regs.sv tb/noc_regs_window_tb.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: regs-window
+regs-window:
+	@mkdir -p build/regs_window
+	iverilog -g2012 -o build/regs_window/window.vvp -s noc_regs_window_tb $(REGS_WINDOW_FILES) > build/regs_window/build.log 2>&1 \
+	  || { grep -i error build/regs_window/build.log; exit 1; }
+	timeout 600 vvp -n build/regs_window/window.vvp > build/regs_window/window.log 2>&1
+	@grep -E "CTRL writes|ERROR" build/regs_window/window.log | head -n 5
+	@grep -q "REGS WINDOW PASS" build/regs_window/window.log || { grep "REGS WINDOW" build/regs_window/window.log; exit 1; }
+	@grep "REGS WINDOW PASS" build/regs_window/window.log
+	timeout 600 vvp -n build/regs_window/window.vvp +settle_ns=50 > build/regs_window/fault.log 2>&1
+	@if ! grep -q "REGS WINDOW FAIL" build/regs_window/fault.log; then \
+	  echo "the window check passed a settling time of 50 ns, see build/regs_window/fault.log"; exit 1; fi
+	@grep -m1 "REGS WINDOW FAIL" build/regs_window/fault.log | sed 's/^/planted fault rejected: /'
+
 # The bench at flit buffer depths 2 and 4 (scripts/bench_depths.sh)
 .PHONY: bench-depths
 bench-depths:
@@ -123,7 +143,7 @@ four-state:
 # on each, and the project's own scripts on the final databases. Run it as
 # `make -k signoff`, so that one failing step does not hide the others.
 .PHONY: signoff signoff-quad signoff-top check-final scan-final
-signoff: signoff-quad signoff-top check-final scan-final four-state reset-crossing bench-depths flat-quad flat-top flat-faults
+signoff: signoff-quad signoff-top check-final scan-final four-state reset-crossing regs-window bench-depths flat-quad flat-top flat-faults
 
 signoff-quad: build/noc_quad/6_final.gds
 	signoff run signoff/noc_quad.toml -j $(SIGNOFF_CORES) --out build/signoff/noc_quad

@@ -104,6 +104,17 @@ command's equiv and rtl checks) passes on both levels' final netlists
 after them (runs/partition_closure.rst, runs/top_closure.rst). The first full pass took both levels to a routed database
 and GDS with the sign-off command run on each (runs/signoff.rst).
 
+RTL changes after the layouts below: the register port (`noc_regs`) was
+repaired at 9fff503 (each access is done once, a CTRL write raised before a
+network reset of any length leaves enable at 0, and the network reset
+reaches `reg_clk` only through synchronisers), and the flit buffer depth
+became a build setting of both levels at 221a83c. The partition's netlist
+at depth 3 is unchanged, and the top's changes in `noc_regs` alone. Every
+layout and sign-off figure in the table and below is of the RTL of 24c6e30
+and earlier. Both levels are being rebuilt from these commits, and the
+function checks, the four-state simulation and the own checks above pass
+on them (runs/function.rst).
+
 In progress: the partition, rebuilt from synthesis at 7e7b6d7 (the tree
 of 449ee2c), routed with no router violation after 49 passes, and then
 taken through an ECO stage on its routed database (from 23abad2: delay
@@ -156,6 +167,17 @@ Its routing and LVS checks, killed out of memory on the first floorplan's
 route, both pass on the clean route of the revised top (about 5 GB for
 LVS), and their 'tool:' rows are removed (runs/top_closure.rst).
 
+Two more items are covered by the project's own scripts, since the command
+leaves them out. Its crossings check does not judge reset-domain
+crossings, and it passed the top's netlist of 24c6e30, where the
+asynchronous assertion of the network reset reached `reg_ack` and the
+`reg_rdata` load with no synchroniser, even with the reset entry narrowed to
+the reset synchroniser's flops. `make reset-crossing` stands in for that
+case. Its mutation run reads the design without the defines of an extra
+bench, so the bench at the other flit buffer depths runs from `make
+bench-depths` instead (runs/function.rst, 'Register port across a network
+reset, and the flit buffer depth').
+
 ## Tools
 
 Required on the machine: the project's sign-off command `signoff`, OpenROAD
@@ -173,8 +195,11 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutation
 checks on both levels, the bench with three planted faults that its
-assertions must reject (`make bench-faults`), the four-state reset simulation with its planted
-fault, takes the partition through synthesis, floorplan and placement
+assertions must reject (`make bench-faults`), the bench at flit buffer
+depths 2 and 4 (`make bench-depths`), the four-state reset simulation with its planted
+fault, the check that the network reset reaches no register as data except a
+synchroniser's first stage, on the top's synthesised netlist and on a planted
+netlist (`make reset-crossing`), takes the partition through synthesis, floorplan and placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), holds the placed partition to its
 floorplan and scan targets, shows that this check rejects four broken inputs
