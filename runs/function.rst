@@ -47,12 +47,12 @@ write raised just after a network reset was applied with enable cleared.
 ``held_over`` is now set only for a request the network clock sees during
 the reset.
 
-===========  ==========================  ===============================
-Level        All modules (bar 26 of 30)  Control logic (bar 14 of 20)
-===========  ==========================  ===============================
-kenyaite_noc 29 of 30 (623 s)            17 of 20
-noc_quad     28 of 30 (267 s)            19 of 20
-===========  ==========================  ===============================
+============  ==========================  ===============================
+Level         All modules (bar 26 of 30)  Control logic (bar 14 of 20)
+============  ==========================  ===============================
+kenyaite_noc  29 of 30 (623 s)            17 of 20
+noc_quad      28 of 30 (267 s)            19 of 20
+============  ==========================  ===============================
 
 The remaining survivors change nothing that the specification constrains at
 the ports: the reset value of a round-robin pointer (the first contested
@@ -198,3 +198,103 @@ at 5120fd5:
 
 Lines and branches 100%, mutants 28 of 30 and 19 of 20, as before (the
 survivors are in ``noc_rob`` and ``noc_switch``).
+
+Register port across a network reset, and the flit buffer depth
+---------------------------------------------------------------
+
+Four faults were found in the RTL of 24c6e30, each a rule of the interface
+or the plan that it broke. The partitions took no depth from the top, so a
+build at a depth other than 3 wrapped the stage-2 credit counters. A CTRL
+write raised just before a short network reset kept its enable, because
+``noc_regs`` cleared enable only when the request had reached ``clk`` while
+the reset was still low. An acknowledged access was done again after a
+network reset, because the request stayed offered to ``clk`` until the host
+dropped it, and ``reg_ack`` then rose with no request. And the output of the
+network reset's ``reset_sync`` on ``reg_clk`` was data for ``reg_ack`` and
+the ``reg_rdata`` load, so the reset's asynchronous edge reached them with no
+synchroniser.
+
+The fix (9fff503, 221a83c) takes the depth from ``noc_pkg`` at both levels,
+offers the request to ``clk`` only until ``reg_ack`` rises, and replaces the
+``reset_sync`` with two registered levels on ``clk`` that cross through
+synchronisers: one covers the reset and holds back ``reg_ack``, the other is
+a notice with a handshake of its own, on which the ``reg_clk`` side marks
+the request that it holds. The acknowledge passes two registers more than
+the hold level, so one that the reset caught in its synchroniser still never
+reaches the host (case S4). A monitor in the bench now fails any ``reg_ack``
+that rises with ``reg_req`` at 0 or twice for one request, and three tests
+repeat the sweeps that showed the faults: ``ctrl_short_reset`` (a CTRL write
+raised 0.2 to 5.2 ns before resets of 2 to 20 cycles, 54 cases),
+``read_then_reset`` (a MASK3_HI read with resets of 2 to 4 cycles falling 4
+to 64 ns after the request, 63 cases) and ``ack_then_reset`` (an
+acknowledged CTRL write or counter read with ``reg_req`` held through a
+reset of 60 to 100 cycles, 32 cases).
+
+The new bench on the RTL of 24c6e30 (``signoff run signoff/kenyaite_noc.toml
+--only bench -j 6``, bench and design.json of 9fff503 copied in):
+
+.. code-block:: text
+
+   FAIL  bench        12 of 16 items passed, 61 s
+     fail run/test=latency,ctrl_short_reset: ERROR at 2977.558 ns: l2_req_credit[0] is 1 while CTRL.enable is 0
+     fail run/test=tags,read_then_reset: ERROR at 18783.217 ns: reg_ack rose while reg_req is 0
+     fail run/test=slots,ack_then_reset: ERROR at 4123.217 ns: reg_ack rose while reg_req is 0
+     fail run/test=reset_in_write,reset_in_ack: ERROR at 9983.217 ns: reg_ack rose 3 reg_clk edges after
+       the request, too soon for the synchroniser and two registers
+
+The last failure is the S4 test's own guard, which now places the reset
+against the longer acknowledge path of the repaired port. The same RTL with
+the top's depth set to 4 (a scratch copy, bench define FLIT_BUFFER_DEPTH=4)
+failed both of its runs on ``credit_overflow`` in
+``u_quad0.u_req2.g_output[0].g_credit``. On the repaired RTL (cf6c7f9):
+
+=================================================  ===========================
+Run                                                Result
+=================================================  ===========================
+``--only lock,design,bench,coverage,mutants``,     bench 16 of 16, coverage
+``kenyaite_noc``                                   100% lines and branches
+                                                   (1 of 357 points
+                                                   excluded), mutants 28 of
+                                                   30 and 17 of 20
+``--only lock,design,bench,coverage,mutants``,     bench 15 of 15, coverage
+``noc_quad``                                       100%, mutants 28 of 30
+                                                   and 19 of 20 (survivors in
+                                                   ``noc_rob`` and
+                                                   ``noc_switch``)
+``make bench-depths``                              8 of 8 runs pass, 2 and 4
+                                                   ``l2_req`` credits per port
+``make four-state``                                pass, planted fault
+                                                   rejected
+``make reset-crossing``                            pass on the top's netlist,
+                                                   planted netlist rejected
+``make regs-window``                               latest marked CTRL write
+                                                   raised 85.8 ns after the
+                                                   release (limit 120 ns),
+                                                   50 ns rejected
+=================================================  ===========================
+
+``read_then_reset`` shows both outcomes of a read that meets the reset: 33
+of its 63 reads kept the value from before the reset (the acknowledge had
+passed its synchroniser) and 30 were done again and returned the default.
+
+``make reset-crossing`` reads the top's synthesised netlist with the kit's
+cells from Liberty. On the netlist of 24c6e30 it reports ``reg_ack_reg`` and
+the clock gate of the ``reg_rdata`` load as registers that take the reset
+with no synchroniser, and on the repaired one only ``top_rst_stage_n_reg``,
+a first stage, whose loads are ``top_rst_n_reg`` and the four partitions'
+reset pins. The sign-off command's crossings check was also run on the
+netlist of 24c6e30 (its floorplan database, with the ``top_rst_n_reg`` reset
+entry narrowed to the ``reset_sync`` flops): it passed, 11 of 11 items,
+since it does not judge reset-domain crossings.
+
+One survivor of the top's draw is in the repaired port: the register-port
+reset's clear of ``access_done`` stuck off. We found no input that shows it
+within the interface's rules, because the same reset withdraws the request
+at its first ``reg_clk`` edge, and ``access_done`` then clears within a few
+``clk`` cycles, before the acknowledge synchroniser's last value from before
+the reset can pass the registers that the reset holds. It stays listed as a
+survivor. The others are in ``noc_switch``, ``noc_quad``, ``noc_rob`` and
+``noc_channel_adapter``, as in earlier draws.
+
+The bench's twelve runs now take 48 to 57 s together, over the command's
+guide of 40 s for gate-level and mutation runs.
