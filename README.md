@@ -111,9 +111,10 @@ reaches `reg_clk` only through synchronisers), and the flit buffer depth
 became a build setting of both levels at 221a83c. The partition's netlist
 at depth 3 is unchanged, and the top's changes in `noc_regs` alone. Every
 layout and sign-off figure in the table and below is of the RTL of 24c6e30
-and earlier. Both levels are being rebuilt from these commits, and the
-function checks, the four-state simulation and the own checks above pass
-on them (runs/function.rst).
+and earlier. Neither level has been laid out again from these commits yet.
+The function checks of both levels, the four-state simulation and the own
+checks above pass on them (runs/function.rst, 'Register port across a
+network reset, and the flit buffer depth').
 
 In progress: the partition, rebuilt from synthesis at 7e7b6d7 (the tree
 of 449ee2c), routed with no router violation after 49 passes, and then
