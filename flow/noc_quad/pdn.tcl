@@ -17,7 +17,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The stacks' M3 and M4 pads are centred on routing tracks (-ongrid).
+# pdngen's default put each M4 pad midway between two M4 tracks, and the
+# detailed router's last markers then stayed for twenty passes as shorts
+# and spacing to those pads beside one strap pair in u_rsp1
+# (runs/partition_closure.rst, 'Detailed route of the rebuilt partition').
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 
 # Reorder macros
 # Their supply pins are M4 bars across the whole macro, reached from the M5
