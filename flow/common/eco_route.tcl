@@ -61,6 +61,40 @@ if {[info exists ::env(ECO_NO_ACCESS)] && $::env(ECO_NO_ACCESS) ne ""} {
   utl::info FLW 186 "wires of $cleared nets taken off at [llength [lsearch -all -inline -not $names {}]] pins without an access point"
 }
 
+# Markers left by the full route
+# Signal nets named in the detailed route's own marker report lose their
+# wires, so that this route lays them again with the touched nets rather
+# than start from the wire that broke the rule.
+set report $out/reports/5_route_drc.rpt
+if {![file exists $report]} {
+  utl::error FLW 187 "no marker report $report from the detailed route"
+}
+set stream [open $report]
+set marked {}
+foreach line [split [read $stream] "\n"] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name ni {VDD VSS} && $name ni $marked} {
+      lappend marked $name
+    }
+  }
+}
+close $stream
+set cleared 0
+foreach name $marked {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 188 "net $name of $report is not in the database"
+  }
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+utl::info FLW 189 "wires of $cleared of [llength $marked] signal nets named by the detailed route's markers taken off"
+
 set unwired [unwired_nets $block]
 utl::info FLW 180 "eco route: [llength $unwired] nets without a wire"
 
