@@ -5,8 +5,10 @@
 # for every net; the detailed router keeps the wires that are there and
 # routes the nets that have none.
 #
-# The stage fails if a net that had a wire before the ECO has none after it,
-# or if the router leaves violations.
+# The stage fails if a net that had a wire before the ECO has none after it.
+# Violations that the router leaves are counted in the log (FLW-0181) and
+# listed in reports/5_eco_drc.rpt, and the stage goes on: the sign-off
+# command's routing, DRC and LVS checks judge them.
 source flow/common/libs.tcl
 set out $::env(OUT_DIR)
 
