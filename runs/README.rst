@@ -193,7 +193,7 @@ Pictures: ``noc_quad_place.png`` and ``kenyaite_noc_place.png`` (cells grey,
 macros and partitions blue), and the partition's congestion maps
 ``noc_quad_congestion_placement.png`` and ``noc_quad_congestion_routing.png``,
 the routed partition ``noc_quad_route.png`` (M2 to M5 from the GDS of the
-clean route of 7e7b6d7,
+rebuild at 44f4dad with its ECO stage, one router marker left,
 drawn by ``$PYTHON_EXE flow/common/gds_image.py build/noc_quad/6_final.gds
 runs/noc_quad_route.png 800``), and the routed top ``kenyaite_noc_route.png``
 (from the GDS of the clean route of the revised top at 2c2ec20 in the same

@@ -11,19 +11,19 @@ kenyaite_noc,period_ns,0.833
 kenyaite_noc,power_mw,747.154
 kenyaite_noc,setup_slack_ns,0.005555
 kenyaite_noc,synth_cells,66203
-noc_quad,bench_cycles,3041
+noc_quad,bench_cycles,3233
 noc_quad,bench_read_beats_per_port_cycle,0.421
 noc_quad,bench_request_latency_cycles,7
 noc_quad,bench_response_latency_cycles,11
-noc_quad,cell_area_um2,6841.91
+noc_quad,cell_area_um2,6831.82
 noc_quad,core_area_um2,15365.3
 noc_quad,die_area_um2,15912.3
 noc_quad,excepted_endpoints,0
 noc_quad,exceptions,2
-noc_quad,hold_slack_ns,-0.009125
+noc_quad,hold_slack_ns,-0.018263
 noc_quad,period_ns,0.833
-noc_quad,power_mw,102.483
-noc_quad,setup_slack_ns,-0.028643
+noc_quad,power_mw,101.759
+noc_quad,setup_slack_ns,-0.027106
 noc_quad,synth_cells,34001
 noc_quad,timed_endpoints,44068
-noc_quad,wire_length_um,467423
+noc_quad,wire_length_um,468767
