@@ -42,14 +42,14 @@ just before that commit took them in.
 | No control output unknown after reset (R6) | none | none in 2,558 clk and 211 reg_clk samples | `make four-state` | 76d7447 |
 | Partition cells | about 30,000 | 36,751 placed, 42,077 with the clock tree, 42,642 routed (34,009 synthesised at FLIT_BUFFER_DEPTH 3, runs/sizing.rst) | `make build/noc_quad/4_cts.odb`, `make quad-final` | cf9e54c, 0f15114 |
 | Partition placed slack | >= -42 ps | -4.0 ps (TNS -7.8 ps), 36,724 cells, in the rebuild with the new grid and cell padding (-3.8 ps at e84a060 before) | `make THREADS=8 build/noc_quad/3_place.odb`, runs/partition_closure.rst | b89171a |
-| Partition utilisation | 56% (check range 54 to 60%) | 59.6% on the routed and repaired partition (FLOORPLAN PASS, 40,247 cells, 22.5% SLVT), with one leaf level under each gate and the register files on their own branch | `scripts/check_floorplan.tcl` on `build/noc_quad/6_final.odb`, runs/partition_closure.rst | 7e7b6d7 |
+| Partition utilisation | 56% (check range 54 to 60%) | 59.5% on the routed partition with its ECO stage (FLOORPLAN PASS, 40,198 cells, 23.0% SLVT) | `scripts/check_floorplan.tcl` on `build/noc_quad/6_final.odb`, runs/partition_closure.rst ('Rebuild for the repaired RTL, with the stack pads on the tracks') | 44f4dad |
 | SLVT share, partition | <= 28% of cells | 20.9% placed, 19.3% after global route and routed (42,634 cells) | same runs | cf9e54c, 0f15114 |
-| Partition global route | no overflow | 0 gcells over capacity; setup -10.3 ps (6 endpoints), hold -17.3 ps at FF (163 endpoints) after repair with routed parasitics and delay buffers behind the `l2_req` inputs (setup -69.8 ps, hold -43.3 ps at cf9e54c before) | `make THREADS=8 build/noc_quad/5_grt.odb`, runs/partition_closure.rst | 7922ddc |
-| Partition detailed route | no violation | 0 violations after 49 passes, no antenna violation, 466,989 um of wire, 3 h 33 min at ten threads, 24.5 GB at peak; from iteration 28 its last 5 or 6 markers lay beside one strap pair's via stacks in `u_rsp1` (the route of 7922ddc ended with 1) | `make THREADS=8 ROUTE_THREADS=10 build/noc_quad/5_route.odb`, runs/partition_closure.rst | 7e7b6d7 |
-| Partition timing after routing, flow's repair and ECO | no negative slack | 128 threshold-voltage swaps, every wire kept (7e7b6d7: final stage setup -28.8 ps, hold -15.1 ps); then the ECO stage (`flow/common/route_eco.tcl`): targets from each corner alone, delay cells for hold where setup at every corner keeps 3 ps, locked placement of every old cell, route of the touched nets; its final stage reads setup -28.5 ps and hold -8.9 ps (81 endpoints). Its clock, slew and setup steps made the route of large nets take detours (setup -168.1 ps, hold -194.3 ps) and are off for the partition; open | `make THREADS=8 ROUTE_THREADS=10 build/noc_quad/6_final.gds`, runs/partition_closure.rst ('ECO on the routed partition') | 7e7b6d7, 23abad2 |
-| Partition sign-off, setup and hold | no negative slack | with the ECO stage (82 delay cells on the routed database, 300 nets rerouted, route clean): setup -28.6 ps (348 endpoints, `peer2_rsp_out_credit` into `u_rsp1` output registers, func, SS); hold -0.4 ps at SS (1), -4.0 ps at TT (9) and -9.1 ps at FF (83, `l2_req_flit` into the ingress registers, which have no setup room for a delay cell); before the ECO (7e7b6d7) setup -28.5 ps, hold -2.4 / -8.2 / -15.1 ps (121 at FF); open | `make THREADS=8 ROUTE_THREADS=10 build/noc_quad/6_final.gds`, `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('ECO on the routed partition') | 23abad2 |
-| Partition sign-off, slew | within the library limit | 37 pins over 0.32 ns at SS (worst 0.357 ns), 16 at TT, 32 at FF with the ECO stage (34 / 16 / 32 before it); the ECO's slew step rerouted large nets into detours and is off, open | same run | 23abad2 |
-| Partition sign-off, LVS and routing | no short or open | LVS PASS and routing PASS (no open, short or router marker), before and after the ECO stage | same run; runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7, 23abad2 |
+| Partition global route | no overflow | 0 gcells over capacity; the stage's reading setup +0.02 ps, hold -16.0 ps (both corners loaded), with the stacks' pads on the M3 and M4 tracks; the flow's own drop 1.74% / 1.78% (VDD / VSS) | `make THREADS=8 ROUTE_THREADS=12 build/noc_quad/6_final.gds`, `make THREADS=3 quad-ir`, same record | 51ed7a5 |
+| Partition detailed route | no violation | 1 violation left after 57 passes (an M4 short of `l2_req_flit[181]` into a register file's obstruction), 468,392 um of wire, no antenna violation, 2 h 52 min at twelve threads, 20.0 GB at peak; the ECO route lays that net again and clears it, but ends with one short of the same kind (`net686`, same macro edge); open (the route of 7e7b6d7 on the old grid was clean after 49 passes) | `make THREADS=8 ROUTE_THREADS=12 build/noc_quad/6_final.gds`, same record | 51ed7a5, 44f4dad |
+| Partition timing after routing, flow's repair and ECO | no negative slack | repair after routing: 86 threshold-voltage swaps, every wire kept; ECO stage: 184 delay cells for hold, 209 endpoints near hold without setup room for one; final stage setup -28.6 ps, hold -19.7 ps (both corners loaded); open | same run | 44f4dad |
+| Partition sign-off, setup and hold | no negative slack | setup -27.1 ps (267 endpoints, `peer2_rsp_out_credit` into `u_rsp1` output registers, func, SS); hold -18.3 ps at SS (9), -15.9 ps at TT (15) and -17.0 ps at FF (81, `l2_req_flit[14]` into an ingress register without setup room for a delay cell); func and shift alike; open | `signoff run signoff/noc_quad.toml -j 6 --record`, same record | 44f4dad |
+| Partition sign-off, slew | within the library limit | 29 pins over 0.32 ns at SS (worst 0.367 ns), 17 at TT, 24 at FF; open | same run | 44f4dad |
+| Partition sign-off, LVS and routing | no short or open | LVS PASS; routing FAIL on one M4 short of `net686` into the obstruction of `g_port[2].u_rob/u_ram_lo` (LVS takes the register file as its LEF pins and does not see it); open | same run | 44f4dad |
 | Top cells (own logic) | about 63,000 estimated (corrected from 19,000, doc/plan.rst, Top cell count), 126,000 allowed | 62,736 synthesised (buffers and ties aside), 78,457 placed; size PASS | `signoff run signoff/kenyaite_noc.toml --only lock,size` at fc313a2, `make THREADS=6 build/kenyaite_noc/3_place.odb` | 76d7447, 915268a |
 | Top placed slack | >= -42 ps | -14.2 ps (TNS -14.2 ps, one endpoint) with the routed partition's views | same run, runs/placement.rst | 915268a |
 | Top placed slack, revised outline | >= -42 ps | -22.3 ps on 74,253 cells with the placed partition's views carrying the routed partition's insertion; FLOORPLAN PASS with clock_pin measured from the middle of the row of partitions (-0.49 um; it failed at 5.46 um from the die centre at d4346d0) | `make THREADS=4 QUAD_VIEWS=place build/kenyaite_noc/3_place.odb`, `make check-floorplan-top`, runs/top_closure.rst | ef0c5ea |
@@ -75,13 +75,13 @@ just before that commit took them in.
 | RTL freeze | declared | frozen at 76d7447 with the top's size open (runs/freeze.rst) | | 76d7447 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
 | Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | rebuilt top on the partition of 23abad2: clk sinks 371.5 to 563.1 ps at SS (every one within 595 ps) and 237.4 to 391.6 ps at FF; skew 191.6 / 154.2 ps, from a register file's early write clock to the partition's latest leaf; reg_clk 277.1 to 320.3 ps (43.2 ps); skew open (2c2ec20: 370.4 to 558.0 ps, skew 187.6 ps) | `scripts/clock_insertion.tcl` (the `make flat-top` command), runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
-| Flat timing, partition | no negative slack | func: setup -28.9 ps (SS, 343 endpoints), hold -2.8 ps (SS) and -15.1 ps (FF); shift: setup met, hold -5.5 ps (SS) and -14.1 ps (FF), open | `make flat-quad` (func) and its shift command by hand, runs/partition_closure.rst | 7e7b6d7 |
+| Flat timing, partition | no negative slack | func: setup -26.1 ps (SS, 247 endpoints), hold -17.6 ps (SS, 8) and -16.8 ps (FF, 85); open | `make flat-quad`'s func command, same record | 44f4dad |
 | Flat timing across the hierarchy | no negative slack | rebuilt top: func setup -225.6 ps (SS, 162 endpoints: the wrapping link `place18647` into `u_quad3`, 918.7 ps of slew at the partition's first hold cell), hold -9.5 ps at FF (284); open (2c2ec20: -392.2 ps, 347 endpoints) | `scripts/flat_timing.tcl` (`make flat-top`), runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
-| Static IR drop, partition | <= 2.0% (from the top's via stacks down) | 2.042% on VSS at the register file `g_port[1].u_rob/u_ram_hi` in sign-off (VDD passes); the flow's own analysis, fed at the same via stacks, reads 1.74% / 1.74% on the global route (5.33% / 5.12% with M4 straps at 0f15114), open | `signoff run signoff/noc_quad.toml -j 8 --record`; `flow/common/ir.tcl` on `5_grt.odb`, runs/partition_closure.rst | 7e7b6d7 |
+| Static IR drop, partition | <= 2.0% (from the top's via stacks down) | 1.98% in sign-off, passes (2.042% on VSS on the old grid at 23abad2) | `signoff run signoff/noc_quad.toml -j 6 --record`, same record | 44f4dad |
 | Static IR drop, top | <= 1.0% (M9 pins to the via stacks) | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, its solver joining each partition's supply pin at the middle of each M5 strap (a row with reason 'tool:' in signoff/pending); own estimate (`make top-ir`, standing in): 1.44% / 1.42% at the via stacks over the partitions and 11.19% / 10.67% at the landing macros, open | `signoff run signoff/kenyaite_noc.toml`; `make top-ir`, runs/top_ir.rst | 7d2a34e; 39a329a on 7d2a34e |
-| DRC, partition | no class beyond a stock block's | PASS on the deck's 36 windows | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('Sign-off run of the rebuilt partition') | 7e7b6d7 |
+| DRC, partition | no class beyond a stock block's | PASS (14,497 markers in 10 rules that stock blocks break too, not judged) | same run | 44f4dad |
 | DRC and LVS, top | clean | DRC: nothing judged in the 274 of 1,368 windows that the deck drew (112,763 markers in 21 rules that stock blocks break too); LVS PASS (7 of 7, 598 s, about 5 GB; killed out of memory at 42.9 GB on the first floorplan's route of 7d2a34e); both failed only on their stale pending rows, since removed ; on the rebuilt top DRC PASS on 274 windows (3,505 s), LVS PASS (510 s) and routing PASS (791 s) | `signoff run --only drc`, `--only lvs`, `--only routing`, runs/top_closure.rst | 2c2ec20; 11fec19 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN with the ECO stage: 24 checks passed (LVS, DRC, routing, equivalence, bench among them); open: slack, clocks (clock slew 85.5 ps at TT on 42 pins, port register skew 55.3 ps at FF), electrical (37 slew pins at SS), ir (VSS 2.042%) | `signoff run signoff/noc_quad.toml -j 8 --record`, runs/partition_closure.rst ('ECO on the routed partition') | 23abad2 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL on the rebuild: 23 checks passed (LVS, DRC, IR, equivalence, bench, coverage, mutants, gatesim among them); failed routing (one short, now a pending row) and ir (its stale pending row, now removed); open: slack, clocks (clock slew 93.4 ps at TT on 36 pins, port register skew 45.5 ps at SS), electrical (29 slew pins at SS) | same run | 44f4dad |
 | Top sign-off | SIGNOFF PASS | rebuilt top, run in groups: slack, clocks (port register skew 30.4 ps, clock slew 42.3 ps), sdc, constrained, exceptions, LVS, routing, equivalence, bench, coverage, mutants, gatesim and 14 more pass; open: electrical (15 slew pins at SS), placement (17 cells without a tap, cause fixed in the flow at a37aa5a, not rebuilt), ir ('tool:'), levels (the partition's OPEN report); DRC PASS on the deck's 274 windows; a whole run was not tried | `signoff run --only` groups, runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
 
 ## Status
@@ -104,32 +104,41 @@ command's equiv and rtl checks) passes on both levels' final netlists
 after them (runs/partition_closure.rst, runs/top_closure.rst). The first full pass took both levels to a routed database
 and GDS with the sign-off command run on each (runs/signoff.rst).
 
-RTL changes after the layouts below: the register port (`noc_regs`) was
-repaired at 9fff503 (each access is done once, a CTRL write raised before a
-network reset of any length leaves enable at 0, and the network reset
-reaches `reg_clk` only through synchronisers), and the flit buffer depth
-became a build setting of both levels at 221a83c. The partition's netlist
-at depth 3 is unchanged, and the top's changes in `noc_regs` alone. Every
-layout and sign-off figure in the table and below is of the RTL of 24c6e30
-and earlier. Neither level has been laid out again from these commits yet.
-The function checks of both levels, the four-state simulation and the own
-checks above pass on them (runs/function.rst, 'Register port across a
-network reset, and the flit buffer depth').
+RTL changes after the top's layout below: the register port (`noc_regs`)
+was repaired at 9fff503 (each access is done once, a CTRL write raised
+before a network reset of any length leaves enable at 0, and the network
+reset reaches `reg_clk` only through synchronisers), and the flit buffer
+depth became a build setting of both levels at 221a83c. The partition's
+netlist at depth 3 is unchanged, and the top's changes are in `noc_regs`
+alone. The function checks of both levels, the four-state simulation and
+the own checks above pass on them (runs/function.rst, 'Register port
+across a network reset, and the flit buffer depth').
 
-In progress: the partition, rebuilt from synthesis at 7e7b6d7 (the tree
-of 449ee2c), routed with no router violation after 49 passes, and then
-taken through an ECO stage on its routed database (from 23abad2: delay
-cells for hold where setup at every corner allows, every old cell locked,
-only the touched nets rerouted, route clean). Its sign-off with the ECO
-passes LVS, DRC, routing, parasitics and 20 other checks and leaves setup
--28.6 ps at SS on the peer credit into `u_rsp1`, hold -0.4 / -4.0 / -9.1 ps
-at SS / TT / FF on `l2_req` input registers that have no setup room for a
-delay cell, clock slew 85.5 ps at TT on 42 pins and port register skew up
-to 55.3 ps on one gate group, 37 slew pins at SS and IR 2.042% on VSS
-(runs/partition_closure.rst, 'ECO on the routed partition'). The ECO's
-clock, slew and setup steps (leaf upsizes, driver upsizes, net splits)
-work in the edit but the route of the large nets they touch took long
-detours, so they are off for the partition.
+The partition is laid out again (runs/partition_closure.rst, 'Rebuild for
+the repaired RTL, with the stack pads on the tracks'): from synthesis, with
+the stacks' M3 and M4 pads on the routing tracks (51ed7a5), where the old
+grid's route had spent twenty passes on markers beside off-track pads, and
+an ECO route that lays again the nets named by the full route's markers
+(44f4dad). The route gave up after 57 passes with one short into a
+register file's obstruction; the ECO route cleared it and ended with one
+of the same kind on another net at the same macro edge, so sign-off FAILS
+on routing (a pending row now). Its other figures: setup -27.1 ps at SS,
+hold -18.3 / -15.9 / -17.0 ps at SS / TT / FF on `l2_req` ingress
+registers without setup room for a delay cell, 29 slew pins at SS, clock
+slew 93.4 ps at TT, port register skew 45.5 ps; IR drop (1.98%), LVS, DRC
+and 20 more checks pass. The old grid's partition, under the top below,
+left setup -28.6 ps and hold -9.1 ps at FF, and IR 2.042% on VSS.
+
+The top is not laid out again yet. Taken to global route on the placed
+partition's views with the repaired `noc_regs` (51ed7a5), it had no
+overflow and the stage read setup +1.1 ps and hold +3.1 ps
+(runs/top_closure.rst, 'The repaired register port on the placed
+partition's views'). Every top figure in the table and below is of the
+top of 11fec19, with the RTL of 24c6e30 and the old grid's partition. The
+ECO scripts that the new layouts use are the flow's own ECO stage
+(`flow/common/route_eco.tcl`, `flow/common/eco_route.tcl`) and the late
+change (`eco/`); no earlier ECO or metal change was applied outside the
+flow's stages, so none is retired.
 
 The top, rebuilt at 3669b40 and 11fec19 on the partition's views from its
 ECO stage, with the held `test_mode` input buffered and repair at global
@@ -148,14 +157,15 @@ logic cells changed, none of the partition's, every clock sink within
 (runs/late_change.rst). `make handoff` built every view of both revisions
 and both levels.
 
-Open: the partition's setup, its `l2_req` hold, clock slew and port
-register skew, slew pins and IR drop on VSS; the top's slew pins, its tap
-cells (the flow is fixed, the top is not rebuilt), flat setup on the
-wrapping links; insertion and skew through the
-hierarchy on the rebuilt top; the late change's budgets at the moved ports
-and its own sign-off configuration, which has not run; and the release run
-(`make signoff` from a clean checkout), which takes longer than one
-session on this machine (the partition's route alone took 3 h 33 min).
+Open: the partition's router short at a register file's edge, its setup,
+its `l2_req` hold, clock slew and port register skew and slew pins; the top
+laid out again on the rebuilt partition with the repaired `noc_regs`, its
+ECO stage, sign-off and own checks; the late change on that new base, its
+budgets at the moved ports and its own sign-off configuration, which has
+not run; and the release run (`make signoff` from a clean checkout), which
+takes longer than one session on this machine (the partition alone, from
+synthesis to its views, took about 4 h 20 min here, its route 2 h 52 min
+of that).
 
 ### Where the sign-off command cannot serve the top
 
