@@ -65,7 +65,7 @@ just before that commit took them in.
 | Top rebuilt on the partition's ECO views | no overflow, no violation | held `test_mode` buffered in a chain and repair at global route with 30% margins: 0 gcells over capacity, 2 slew pins after the stage (175 at 2c2ec20), setup +6.1 ps, hold +4.7 ps; detailed route clean after 6 passes (62.8 min, 29.7 GB, 1,482,828 um, no antenna violation); the ECO stage (32 clock and 67 slew drivers upsized, 20 hold cells) rerouted 222 nets clean in 37 min | `make -o build/noc_quad/5_eco_edit.key THREADS=8 ROUTE_THREADS=10 build/kenyaite_noc/6_final.gds`, runs/top_closure.rst ('The top on the partition's ECO views, with slew repaired at its cause') | 3669b40, 11fec19 |
 | Top timing after routing | no negative slack | top rebuilt on the partition's ECO views with its own ECO stage: sign-off slack PASS, setup +5.6 ps (func, SS, `u_quad1/peer2_req_in_credit` into `u_link_3_2/req_credit_out_reg`), hold +1.9 ps at FF, func and shift; 15 pins over the 0.32 ns slew limit at SS (worst 0.558 ns), 7 at TT, 4 at FF, none over capacitance; open on slew (at 2c2ec20: setup -13.6 ps, hold -8.4 ps, 404 slew pins) | `signoff run signoff/kenyaite_noc.toml --only` with group 1 of `make signoff-top-groups`, `-j 4 --record`, runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition (with its ECO stage, 23abad2) and 21 of 21 at the top (rebuilt top of 11fec19, 58,482 flops) | `scripts/scan_shift.sh` (the `make scan-final` commands), runs/scan.rst, runs/partition_closure.rst, runs/top_closure.rst | 23abad2, 11fec19 |
-| Flop arrival spread in the partition tree | within the 100 ps skew limit | flops 261.6 to 337.3 ps (75.7 ps) at SS and 167.2 to 242.1 ps (74.9 ps) at FF, routed and extracted; with the register files' early write clocks 185.9 to 360.4 ps (CLOCK FAIL, skew 174.6 ps); the latest sink `u_rsp2/g_input[1].entry_flit[414]_reg`, on a leaf 96 um across, open | `scripts/clock_insertion.tcl` (the `make flat-quad` command by hand), a scratch session with the final SPEF, runs/partition_closure.rst | 7e7b6d7 |
+| Flop arrival spread in the partition tree | within the 100 ps skew limit | every clk sink, register files' write clocks included: 180.4 to 351.8 ps at SS (skew 171.4 ps) and 125.9 to 233.8 ps at FF (107.9 ps), CLOCK FAIL, from a register file's early write clock to the latest leaf in `u_req2` (SS) or `u_rsp2` (FF); open | `scripts/clock_insertion.tcl` (the `make flat-quad` command, by hand), same record | 44f4dad |
 | Partition clock tree, scripted (P3) | every sink within about 300 ps, spread within about 60 ps | flops 280.4 to 333.4 ps at SS (53 ps spread, mean 299.6 ps) and flop clock slew 47.7 ps at TT, with placement parasitics; 2,769 hold cells (2,814 before), 1,653 of them ahead of input ports; not yet measured routed and extracted, open | `make THREADS=8 build/noc_quad/4_cts.odb`, runs/partition_closure.rst | 75c7166 |
 | Late change, north margin (R4) | no overflow | 139 gcells over capacity in the north margin and 96 in the east end margin (1,154 in all, base 402), open: the margins must widen | `make late-pins` on the routed top, runs/congestion.rst | ae3da4c on 7d2a34e |
 | Late change margins on the revised outline (R4) | no overflow | 0 gcells over capacity in the north and east end margins (196 in all, at the middle channel's edges) | `make late-pins` commands on the first tree's database, runs/top_closure.rst | 2b13401 |
@@ -75,7 +75,7 @@ just before that commit took them in.
 | RTL freeze | declared | frozen at 76d7447 with the top's size open (runs/freeze.rst) | | 76d7447 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
 | Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | rebuilt top on the partition of 23abad2: clk sinks 371.5 to 563.1 ps at SS (every one within 595 ps) and 237.4 to 391.6 ps at FF; skew 191.6 / 154.2 ps, from a register file's early write clock to the partition's latest leaf; reg_clk 277.1 to 320.3 ps (43.2 ps); skew open (2c2ec20: 370.4 to 558.0 ps, skew 187.6 ps) | `scripts/clock_insertion.tcl` (the `make flat-top` command), runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
-| Flat timing, partition | no negative slack | func: setup -26.1 ps (SS, 247 endpoints), hold -17.6 ps (SS, 8) and -16.8 ps (FF, 85); open | `make flat-quad`'s func command, same record | 44f4dad |
+| Flat timing, partition | no negative slack | func: setup -26.1 ps (SS, 247 endpoints), hold -17.6 ps (SS, 8) and -16.8 ps (FF, 85); shift: setup met, hold -24.8 ps (SS, 33) and -22.3 ps (FF, 193); open | `make flat-quad`'s commands, the last two by hand, runs/partition_closure.rst ('Rebuild for the repaired RTL, with the stack pads on the tracks') | 44f4dad |
 | Flat timing across the hierarchy | no negative slack | rebuilt top: func setup -225.6 ps (SS, 162 endpoints: the wrapping link `place18647` into `u_quad3`, 918.7 ps of slew at the partition's first hold cell), hold -9.5 ps at FF (284); open (2c2ec20: -392.2 ps, 347 endpoints) | `scripts/flat_timing.tcl` (`make flat-top`), runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
 | Static IR drop, partition | <= 2.0% (from the top's via stacks down) | 1.98% in sign-off, passes (2.042% on VSS on the old grid at 23abad2) | `signoff run signoff/noc_quad.toml -j 6 --record`, same record | 44f4dad |
 | Static IR drop, top | <= 1.0% (M9 pins to the via stacks) | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, its solver joining each partition's supply pin at the middle of each M5 strap (a row with reason 'tool:' in signoff/pending); own estimate (`make top-ir`, standing in): 1.44% / 1.42% at the via stacks over the partitions and 11.19% / 10.67% at the landing macros, open | `signoff run signoff/kenyaite_noc.toml`; `make top-ir`, runs/top_ir.rst | 7d2a34e; 39a329a on 7d2a34e |
