@@ -133,7 +133,9 @@ The top is not laid out again yet. Taken to global route on the placed
 partition's views with the repaired `noc_regs` (51ed7a5), it had no
 overflow and the stage read setup +1.1 ps and hold +3.1 ps
 (runs/top_closure.rst, 'The repaired register port on the placed
-partition's views'). Every top figure in the table and below is of the
+partition's views'); on the rebuilt partition's final views, at 44f4dad,
+it again had no overflow, and the stage read setup +17.0 ps and hold
++0.7 ps; it was not routed. Every top figure in the table and below is of the
 top of 11fec19, with the RTL of 24c6e30 and the old grid's partition. The
 ECO scripts that the new layouts use are the flow's own ECO stage
 (`flow/common/route_eco.tcl`, `flow/common/eco_route.tcl`) and the late
