@@ -116,8 +116,10 @@ across a network reset, and the flit buffer depth').
 
 The partition is laid out again (runs/partition_closure.rst, 'Rebuild for
 the repaired RTL, with the stack pads on the tracks'): from synthesis, with
-the stacks' M3 and M4 pads on the routing tracks (51ed7a5), where the old
-grid's route had spent twenty passes on markers beside off-track pads, and
+the stacks drawn with `-ongrid {M3 M4}` (51ed7a5), where the old grid's
+route had spent twenty passes on markers beside the pads (in this route
+markers stood at the same pads until after pass 36, and were gone by pass
+44), and
 an ECO route that lays again the nets named by the full route's markers
 (44f4dad). The route gave up after 57 passes with one short into a
 register file's obstruction; the ECO route cleared it and ended with one
