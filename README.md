@@ -42,9 +42,9 @@ just before that commit took them in.
 | No control output unknown after reset (R6) | none | none in 2,558 clk and 211 reg_clk samples | `make four-state` | 76d7447 |
 | Partition cells | about 30,000 | 36,751 placed, 42,077 with the clock tree, 42,642 routed (34,009 synthesised at FLIT_BUFFER_DEPTH 3, runs/sizing.rst) | `make build/noc_quad/4_cts.odb`, `make quad-final` | cf9e54c, 0f15114 |
 | Partition placed slack | >= -42 ps | -4.0 ps (TNS -7.8 ps), 36,724 cells, in the rebuild with the new grid and cell padding (-3.8 ps at e84a060 before) | `make THREADS=8 build/noc_quad/3_place.odb`, runs/partition_closure.rst | b89171a |
-| Partition utilisation | 56% (check range 54 to 60%) | 59.5% on the routed partition with its ECO stage (FLOORPLAN PASS, 40,198 cells, 23.0% SLVT) | `scripts/check_floorplan.tcl` on `build/noc_quad/6_final.odb`, runs/partition_closure.rst ('Rebuild for the repaired RTL, with the stack pads on the tracks') | 44f4dad |
+| Partition utilisation | 56% (check range 54 to 60%) | 59.5% on the routed partition with its ECO stage (FLOORPLAN PASS, 40,198 cells, 23.0% SLVT) | `scripts/check_floorplan.tcl` on `build/noc_quad/6_final.odb`, runs/partition_closure.rst ('Rebuild for the repaired RTL, with on-grid stacks') | 44f4dad |
 | SLVT share, partition | <= 28% of cells | 20.9% placed, 19.3% after global route and routed (42,634 cells) | same runs | cf9e54c, 0f15114 |
-| Partition global route | no overflow | 0 gcells over capacity; the stage's reading setup +0.02 ps, hold -16.0 ps (both corners loaded), with the stacks' pads on the M3 and M4 tracks; the flow's own drop 1.74% / 1.78% (VDD / VSS) | `make THREADS=8 ROUTE_THREADS=12 build/noc_quad/6_final.gds`, `make THREADS=3 quad-ir`, same record | 51ed7a5 |
+| Partition global route | no overflow | 0 gcells over capacity; the stage's reading setup +0.02 ps, hold -16.0 ps (both corners loaded), with the stacks drawn with -ongrid {M3 M4}; the flow's own drop 1.74% / 1.78% (VDD / VSS) | `make THREADS=8 ROUTE_THREADS=12 build/noc_quad/6_final.gds`, `make THREADS=3 quad-ir`, same record | 51ed7a5 |
 | Partition detailed route | no violation | 1 violation left after 57 passes (an M4 short of `l2_req_flit[181]` into a register file's obstruction), 468,392 um of wire, no antenna violation, 2 h 52 min at twelve threads, 20.0 GB at peak; the ECO route lays that net again and clears it, but ends with one short of the same kind (`net686`, same macro edge); open (the route of 7e7b6d7 on the old grid was clean after 49 passes) | `make THREADS=8 ROUTE_THREADS=12 build/noc_quad/6_final.gds`, same record | 51ed7a5, 44f4dad |
 | Partition timing after routing, flow's repair and ECO | no negative slack | repair after routing: 86 threshold-voltage swaps, every wire kept; ECO stage: 184 delay cells for hold, 209 endpoints near hold without setup room for one; final stage setup -28.6 ps, hold -19.7 ps (both corners loaded); open | same run | 44f4dad |
 | Partition sign-off, setup and hold | no negative slack | setup -27.1 ps (267 endpoints, `peer2_rsp_out_credit` into `u_rsp1` output registers, func, SS); hold -18.3 ps at SS (9), -15.9 ps at TT (15) and -17.0 ps at FF (81, `l2_req_flit[14]` into an ingress register without setup room for a delay cell); func and shift alike; open | `signoff run signoff/noc_quad.toml -j 6 --record`, same record | 44f4dad |
@@ -75,7 +75,7 @@ just before that commit took them in.
 | RTL freeze | declared | frozen at 76d7447 with the top's size open (runs/freeze.rst) | | 76d7447 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
 | Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | rebuilt top on the partition of 23abad2: clk sinks 371.5 to 563.1 ps at SS (every one within 595 ps) and 237.4 to 391.6 ps at FF; skew 191.6 / 154.2 ps, from a register file's early write clock to the partition's latest leaf; reg_clk 277.1 to 320.3 ps (43.2 ps); skew open (2c2ec20: 370.4 to 558.0 ps, skew 187.6 ps) | `scripts/clock_insertion.tcl` (the `make flat-top` command), runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
-| Flat timing, partition | no negative slack | func: setup -26.1 ps (SS, 247 endpoints), hold -17.6 ps (SS, 8) and -16.8 ps (FF, 85); shift: setup met, hold -24.8 ps (SS, 33) and -22.3 ps (FF, 193); open | `make flat-quad`'s commands, the last two by hand, runs/partition_closure.rst ('Rebuild for the repaired RTL, with the stack pads on the tracks') | 44f4dad |
+| Flat timing, partition | no negative slack | func: setup -26.1 ps (SS, 247 endpoints), hold -17.6 ps (SS, 8) and -16.8 ps (FF, 85); shift: setup met, hold -24.8 ps (SS, 33) and -22.3 ps (FF, 193); open | `make flat-quad`'s commands, the last two by hand, runs/partition_closure.rst ('Rebuild for the repaired RTL, with on-grid stacks') | 44f4dad |
 | Flat timing across the hierarchy | no negative slack | rebuilt top: func setup -225.6 ps (SS, 162 endpoints: the wrapping link `place18647` into `u_quad3`, 918.7 ps of slew at the partition's first hold cell), hold -9.5 ps at FF (284); open (2c2ec20: -392.2 ps, 347 endpoints) | `scripts/flat_timing.tcl` (`make flat-top`), runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
 | Static IR drop, partition | <= 2.0% (from the top's via stacks down) | 1.98% in sign-off, passes (2.042% on VSS on the old grid at 23abad2) | `signoff run signoff/noc_quad.toml -j 6 --record`, same record | 44f4dad |
 | Static IR drop, top | <= 1.0% (M9 pins to the via stacks) | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, its solver joining each partition's supply pin at the middle of each M5 strap (a row with reason 'tool:' in signoff/pending); own estimate (`make top-ir`, standing in): 1.44% / 1.42% at the via stacks over the partitions and 11.19% / 10.67% at the landing macros, open | `signoff run signoff/kenyaite_noc.toml`; `make top-ir`, runs/top_ir.rst | 7d2a34e; 39a329a on 7d2a34e |
@@ -115,7 +115,7 @@ the own checks above pass on them (runs/function.rst, 'Register port
 across a network reset, and the flit buffer depth').
 
 The partition is laid out again (runs/partition_closure.rst, 'Rebuild for
-the repaired RTL, with the stack pads on the tracks'): from synthesis, with
+the repaired RTL, with on-grid stacks'): from synthesis, with
 the stacks drawn with `-ongrid {M3 M4}` (51ed7a5), where the old grid's
 route had spent twenty passes on markers beside the pads (in this route
 markers stood at the same pads until after pass 36, and were gone by pass
