@@ -59,7 +59,14 @@ proc insert_cell {load cell inst_name net_name in_pin out_pin} {
   }
   set net [$load getNet]
   lappend ::edited_nets [$net getName]
-  set box [[$load getInst] getBBox]
+  # Start a cell for a block's pin at that pin, since the block's origin
+  # can lie hundreds of um away and the legaliser keeps the cell near it.
+  set load_inst [$load getInst]
+  if {[[$load_inst getMaster] isBlock]} {
+    set box [$load getBBox]
+  } else {
+    set box [$load_inst getBBox]
+  }
   set inst [odb::dbInst_create $block $master $inst_name]
   set new_net [odb::dbNet_create $block $net_name]
   $load disconnect
