@@ -131,18 +131,24 @@ slew 93.4 ps at TT, port register skew 45.5 ps; IR drop (1.98%), LVS, DRC
 and 20 more checks pass. The old grid's partition, under the top below,
 left setup -28.6 ps and hold -9.1 ps at FF, and IR 2.042% on VSS.
 
-The top is not laid out again yet. Taken to global route on the placed
-partition's views with the repaired `noc_regs` (51ed7a5), it had no
-overflow and the stage read setup +1.1 ps and hold +3.1 ps
-(runs/top_closure.rst, 'The repaired register port on the placed
-partition's views'); on the rebuilt partition's final views, at 44f4dad,
-it again had no overflow, and the stage read setup +17.0 ps and hold
-+0.7 ps; it was not routed. Every top figure in the table and below is of the
-top of 11fec19, with the RTL of 24c6e30 and the old grid's partition. The
-ECO scripts that the new layouts use are the flow's own ECO stage
-(`flow/common/route_eco.tcl`, `flow/common/eco_route.tcl`) and the late
-change (`eco/`); no earlier ECO or metal change was applied outside the
-flow's stages, so none is retired.
+The top is laid out again on the rebuilt partition's final views
+(runs/top_closure.rst, 'On the rebuilt partition's final views' and 'Route
+and ECO stage on the rebuilt partition's final views'). At global route it
+had no overflow and the stage read setup +17.0 ps and hold +0.7 ps; the
+detailed route was clean after nine passes (6,983 s), and the ECO stage's
+route after four. Its final stage read setup -129.1 ps, because the ECO
+stage had started 97 delay cells for partition inputs at the partition's
+origin and the legaliser left them 100 to 253 um from their pins. From
+303d35a such a cell starts at its pin, and the top's ECO stage is being
+run again on that. A wrapping credit (`u_quad0/peer2_req_in_credit` into
+`u_link_2_2`) misses setup by 18.0 ps at SS alone, and no size of its
+first buffer meets it. The new top has not been signed off, and every
+other top figure in the table and below is of the top of 11fec19, with
+the RTL of 24c6e30 and the old grid's partition. The ECO scripts that the
+new layouts use are the flow's own ECO stage (`flow/common/route_eco.tcl`,
+`flow/common/eco_route.tcl`) and the late change (`eco/`); no earlier ECO
+or metal change was applied outside the flow's stages, so none is
+retired.
 
 The top, rebuilt at 3669b40 and 11fec19 on the partition's views from its
 ECO stage, with the held `test_mode` input buffered and repair at global
@@ -161,10 +167,12 @@ logic cells changed, none of the partition's, every clock sink within
 (runs/late_change.rst). `make handoff` built every view of both revisions
 and both levels.
 
-Open: the partition's router short at a register file's edge, its setup,
-its `l2_req` hold, clock slew and port register skew and slew pins; the top
-laid out again on the rebuilt partition with the repaired `noc_regs`, its
-ECO stage, sign-off and own checks; the late change on that new base, its
+Open: the partition's router short at a register file's edge (both of
+this rebuild's shorts lie at the one pin edge with an M5 strap pair
+0.16 um outside it, runs/partition_closure.rst, 'The short's geometry'),
+its setup, its `l2_req` hold, clock slew and port register skew and slew
+pins; the top's ECO stage run again with the cell placement of 303d35a,
+the wrapping credit's setup, and the new top's sign-off and own checks; the late change on that new base, its
 budgets at the moved ports and its own sign-off configuration, which has
 not run; and the release run (`make signoff` from a clean checkout), which
 takes longer than one session on this machine (the partition alone, from
