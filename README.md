@@ -64,7 +64,7 @@ just before that commit took them in.
 | Top detailed route | no violation | 0 violations after 7 passes on the global route of the partition's final views (33,912 after the first), no antenna violation, 1,475,023 um of wire, 66.6 min at ten threads, 29.3 GB at peak (41,661 after one pass on the first floorplan at 7d2a34e) | `make THREADS=6 ROUTE_THREADS=10 build/kenyaite_noc/5_route.odb`, runs/top_closure.rst ('Detailed route on the routed partition's final views') | 2c2ec20 |
 | Top rebuilt on the partition's ECO views | no overflow, no violation | held `test_mode` buffered in a chain and repair at global route with 30% margins: 0 gcells over capacity, 2 slew pins after the stage (175 at 2c2ec20), setup +6.1 ps, hold +4.7 ps; detailed route clean after 6 passes (62.8 min, 29.7 GB, 1,482,828 um, no antenna violation); the ECO stage (32 clock and 67 slew drivers upsized, 20 hold cells) rerouted 222 nets clean in 37 min | `make -o build/noc_quad/5_eco_edit.key THREADS=8 ROUTE_THREADS=10 build/kenyaite_noc/6_final.gds`, runs/top_closure.rst ('The top on the partition's ECO views, with slew repaired at its cause') | 3669b40, 11fec19 |
 | Top timing after routing | no negative slack | top rebuilt on the partition's ECO views with its own ECO stage: sign-off slack PASS, setup +5.6 ps (func, SS, `u_quad1/peer2_req_in_credit` into `u_link_3_2/req_credit_out_reg`), hold +1.9 ps at FF, func and shift; 15 pins over the 0.32 ns slew limit at SS (worst 0.558 ns), 7 at TT, 4 at FF, none over capacitance; open on slew (at 2c2ec20: setup -13.6 ps, hold -8.4 ps, 404 slew pins) | `signoff run signoff/kenyaite_noc.toml --only` with group 1 of `make signoff-top-groups`, `-j 4 --record`, runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
-| Top on the rebuilt partition's final views (repaired RTL) | no overflow, no violation, no negative slack | 0 gcells over capacity, setup +17.0 ps and hold +0.7 ps at global route; detailed route clean after 9 passes (6,983 s at ten threads, 29.8 GB, 1,484,809 um, no antenna violation); ECO stage route clean after 4 passes; final stage setup -129.1 ps on 34 endpoints (the ECO's hold cells for partition inputs legalised 100 to 253 um from their pins; the flow fixed at 303d35a, whose ECO stage rerun did not finish), hold +2.4 ps; wrapping credit into `u_link_2_2` -18.0 ps at SS alone; not signed off, open | `make -o build/noc_quad/5_eco.odb THREADS=8 ROUTE_THREADS=10 top-final`, runs/top_closure.rst ('Route and ECO stage on the rebuilt partition's final views') | 44f4dad, cd09a03 |
+| Top on the rebuilt partition's final views (repaired RTL) | no overflow, no violation, no negative slack | 0 gcells over capacity, setup +17.0 ps and hold +0.7 ps at global route; detailed route clean after 9 passes (6,983 s at ten threads, 29.8 GB, 1,484,809 um, no antenna violation); ECO stage route clean after 4 passes; final stage setup -129.1 ps on 34 endpoints (the ECO's hold cells for partition inputs legalised 100 to 253 um from their pins; the flow fixed at 303d35a, whose ECO stage rerun did not finish), hold +2.4 ps; wrapping credit into `u_link_2_2` -18.0 ps at SS alone; not signed off, open | `make -o build/noc_quad/5_eco.odb THREADS=8 ROUTE_THREADS=10 top-final`, runs/top_closure.rst ('Route and ECO stage on the rebuilt partition's final views') | 44f4dad, 0125e59 |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition (with its ECO stage, 23abad2) and 21 of 21 at the top (rebuilt top of 11fec19, 58,482 flops) | `scripts/scan_shift.sh` (the `make scan-final` commands), runs/scan.rst, runs/partition_closure.rst, runs/top_closure.rst | 23abad2, 11fec19 |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | every clk sink, register files' write clocks included: 180.4 to 351.8 ps at SS (skew 171.4 ps) and 125.9 to 233.8 ps at FF (107.9 ps), CLOCK FAIL, from a register file's early write clock to the latest leaf in `u_req2` (SS) or `u_rsp2` (FF); open | `scripts/clock_insertion.tcl` (the `make flat-quad` command, by hand), same record | 44f4dad |
 | Partition clock tree, scripted (P3) | every sink within about 300 ps, spread within about 60 ps | flops 280.4 to 333.4 ps at SS (53 ps spread, mean 299.6 ps) and flop clock slew 47.7 ps at TT, with placement parasitics; 2,769 hold cells (2,814 before), 1,653 of them ahead of input ports; not yet measured routed and extracted, open | `make THREADS=8 build/noc_quad/4_cts.odb`, runs/partition_closure.rst | 75c7166 |
