@@ -54,15 +54,15 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency,ctrl_short_reset",
-      "+test=write_read +seed=2",
+      "+test=write_read,reg_release_late +seed=2",
       "+test=mixed +seed=3",
       "+test=tags,read_then_reset",
       "+test=slots,ack_then_reset",
       "+test=net_reset +seed=4",
-      "+test=reg_reset +seed=5",
+      "+test=reg_reset,reg_reset_ctrl +seed=5",
       "+test=reset_in_write,reset_in_ack",
       "+test=hash_mask +seed=6",
-      "+test=reset_masks +seed=7",
+      "+test=reset_masks,release_then_reset +seed=7",
       "+test=fairness +seed=8 +test_mode"
     ]
   },

@@ -379,6 +379,16 @@ gone, so a marked CTRL write is always applied with enable cleared. The
 rules that this gives software are in the interface specification,
 'Network reset'.
 
+No request can be pending while ``reg_rst_n`` is low, so a network reset
+that is over before the port is released sends no notice. The ``clk`` side
+follows the ``reg_rst_n`` pin itself through a two-flop synchroniser for
+this, since the port's own ``reset_sync`` lets go some ``reg_clk`` cycles
+after the pin, and the host may raise its first request at once. A network
+reset that begins after the release, or is still on when the synchronised
+pin reads 1, sends its notice as before. A register-port reset alone
+therefore never marks the first CTRL write after it, and neither does a
+network reset that ended long before the port's release at a start.
+
 A register-port reset alone abandons the handshake in flight (see
 *kenyaite-noc interface*, 'Register-port reset', for ``reg_ack``). The
 network keeps running and keeps its masks and CTRL.enable.

@@ -72,7 +72,8 @@ set_output_delay {*}$outside -max 4000 $reg_outputs
 set_output_delay {*}$outside -min 0 $reg_outputs
 
 # Register port reset
-# reg_rst_n is asynchronous and enters its own reset_sync. Bound it like rst_n.
+# reg_rst_n is asynchronous. It clears its own reset_sync and enters a
+# synchroniser on clk for the network-reset notice. Bound it like rst_n.
 set_max_delay 833 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 

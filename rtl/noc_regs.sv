@@ -48,6 +48,7 @@ module noc_regs
   logic request_reset;
 
   logic port_ready;
+  logic port_released;
   logic request_seen;
   logic notice_back;
   logic notice_owed;
@@ -168,6 +169,14 @@ module noc_regs
     .q(port_ready)
   );
 
+  // The host may raise its first request as soon as reg_rst_n rises, some
+  // reg_clk cycles before port_rst_n does, so the notice follows the pin.
+  sync_cell u_port_release_sync (
+    .clk,
+    .d(reg_rst_n),
+    .q(port_released)
+  );
+
   sync_cell u_notice_echo_sync (
     .clk,
     .d(notice_taken),
@@ -175,21 +184,27 @@ module noc_regs
   );
 
   // Reset notice, clk side
-  // Every network reset leaves a notice owed. Once the reset is over, the
-  // notice is raised until the reg_clk side echoes it, and then it stays low
-  // until the echo is gone, so that every notice is seen at reg_clk however
-  // close two resets come. reset_hold covers the reset and the whole
-  // exchange, and holds back reg_ack.
+  // A network reset leaves a notice owed. Once the reset is over, the notice
+  // is raised until the reg_clk side echoes it, and then it stays low until
+  // the echo is gone, so that every notice is seen at reg_clk however close
+  // two resets come. While reg_rst_n is low no request can be pending, so a
+  // network reset that is over by then owes nothing, and one that is still
+  // on when the port is released is kept. reset_hold covers the reset and
+  // the whole exchange, and holds back reg_ack.
   assign notice_clear = !notice_owed && !notice && !notice_back;
 
   always_ff @(posedge clk) begin
-    if (!port_ready) begin
+    if (!rst_n) begin
       notice_owed <= 1'b1;
-      notice <= 1'b0;
-    end else if (!rst_n) begin
-      notice_owed <= 1'b1;
-    end else if (notice_owed && !notice && !notice_back) begin
+    end else if (!port_released || (notice_owed && !notice && !notice_back)) begin
       notice_owed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_released) begin
+      notice <= 1'b0;
+    end else if (rst_n && notice_owed && !notice && !notice_back) begin
       notice <= 1'b1;
     end else if (notice && notice_back) begin
       notice <= 1'b0;

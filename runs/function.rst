@@ -298,3 +298,46 @@ survivor. The others are in ``noc_switch``, ``noc_quad``, ``noc_rob`` and
 
 The bench's twelve runs now take 48 to 57 s together, over the command's
 guide of 40 s for gate-level and mutation runs.
+
+Register-port reset and the network-reset notice
+-------------------------------------------------
+
+The repaired port of 9fff503 owed a network-reset notice whenever the
+register port itself was in reset (``notice_owed`` was set while
+``port_ready`` was 0). After every register-port reset the notice exchange
+therefore ran, and a CTRL write raised in the first few ``reg_clk`` cycles
+after the release was marked and applied with enable cleared. At a start in
+which ``rst_n`` rose long before ``reg_rst_n``, the first CTRL write was
+marked too. Traffic then stayed stopped until software wrote CTRL again.
+
+Clearing the owed notice while ``port_ready`` is 0 is not enough, because
+``port_ready`` follows the port's own ``reset_sync`` and then a synchroniser
+on ``clk``, some 20 ns after the pin. A network reset in that window, after
+the host has already raised a CTRL write, was then forgotten and the write
+applied with enable 1. The fix has the ``clk`` side follow the ``reg_rst_n`` pin itself through a two-flop
+synchroniser (``u_port_release_sync``). While the synchronised pin is 0 an
+owed notice is dropped once the network reset is over, and a network reset
+that is still on, or begins, after the pin reads 1 owes its notice as
+before. The ambiguous window shrinks to about two ``clk`` cycles, inside the
+12 ``reg_clk`` cycles after ``rst_n`` rises in which the interface lets a
+CTRL write end either way.
+
+Three tests were added to the top-level testbench:
+
+==========================  ===============================================  ===================  ===================  ==============
+Test (run)                  Case                                             RTL before the fix   Owed notice cleared  Fix
+                                                                                                  on ``port_ready``
+==========================  ===============================================  ===================  ===================  ==============
+``reg_reset_ctrl``          CTRL write of 1 raised as ``reg_rst_n`` rises,   FAIL, CTRL reads 0   pass                 pass
+(``reg_reset`` run)         mid-traffic, CTRL at 1 or 0 before, 8 rounds
+``reg_release_late``        start with ``reg_rst_n`` released 40 to 200      FAIL, CTRL reads 0,  pass                 pass
+(``write_read`` run)        ``reg_clk`` cycles after ``rst_n``, 4 rounds     no credits
+``release_then_reset``      CTRL write of 1 raised as ``reg_rst_n`` rises,   pass                 FAIL, credits with   pass
+(``reset_masks`` run)       network reset of 2 to 3 cycles 0.5 to 15 ns                           enable at 0
+                            later, 12 steps
+==========================  ===============================================  ===================  ===================  ==============
+
+Each column was run with the bench's Verilator command on a copy of the
+RTL (the middle column changes only the first branch of the ``notice_owed``
+register). ``make bench-depths`` now also runs ``reg_reset,reg_reset_ctrl``
+at depths 2 and 4.

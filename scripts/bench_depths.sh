@@ -30,6 +30,7 @@ runs=(
   "+test=mixed,net_reset +seed=13"
   "+test=tags,slots"
   "+test=reset_in_write,reset_in_ack"
+  "+test=reg_reset,reg_reset_ctrl +seed=14"
 )
 
 case "$out" in

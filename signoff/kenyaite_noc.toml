@@ -107,6 +107,12 @@ modes = ["func"]
 reason = "the network reset asserts asynchronously at reset_sync, which releases it on clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+to = ["*u_port_release_sync.u_stage0"]
+reason = "the register port's reset pin enters a two-flop synchroniser on clk as data, so that the network-reset notice knows from when a request can be pending"
+
+[[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]

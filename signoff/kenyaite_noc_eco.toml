@@ -191,8 +191,8 @@ reason = "the channel returns the read's 5-bit landing slot in the low tag bits 
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["*request_q_reg"]
-reason = "the host's request, registered on reg_clk, enters a two-flop synchroniser on clk"
+from = ["*request_offer_reg"]
+reason = "the host's request, registered on reg_clk until reg_ack rises, enters a two-flop synchroniser on clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -205,14 +205,24 @@ from = ["*access_done_reg"]
 reason = "the acknowledge enters a two-flop synchroniser on reg_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["*reset_hold_reg", "*notice_reg"]
+reason = "the network reset reaches reg_clk only as these two registered levels on clk, each through a two-flop synchroniser: one holds back reg_ack, the other asks the reg_clk side to mark the request it holds"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*notice_taken_reg"]
+reason = "the reg_clk side's echo of the reset notice enters a two-flop synchroniser on clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*read_data*"]
 reason = "the read data is held from the end of the access and loaded on reg_clk only as the synchronised acknowledge rises"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*held_write*", "*held_address*", "*held_wdata*"]
-reason = "the write flag, address and data are held on reg_clk from the edge that registers the request, and loaded on clk only when the synchronised request starts an access"
+from = ["*held_write*", "*held_address*", "*held_wdata*", "*request_reset_reg"]
+reason = "the write flag, address and data are held on reg_clk from the edge that registers the request, and the reset mark from the edge that takes the notice; clk loads them only when the synchronised request starts an access, which waits for the synchronised echo of the notice"
 
 # Resets
 [[crossing]]
@@ -222,10 +232,24 @@ modes = ["func"]
 reason = "the network reset asserts asynchronously at reset_sync, which releases it on clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+to = ["*u_port_release_sync.u_stage0"]
+reason = "the register port's reset pin enters a two-flop synchroniser on clk as data, so that the network-reset notice knows from when a request can be pending"
+
+[[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
 reason = "the register port reset asserts asynchronously at its own reset_sync, which releases it on reg_clk"
+
+# Scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_quad*.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is 0, so no scan flop behind a partition's scan_in captures it; the chains shift only in shift mode, which times scan_in against clk, and the functional mode cuts its setup"
 
 # Coverage
 [[coverage.exclude]]

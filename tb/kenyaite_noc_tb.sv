@@ -2056,6 +2056,126 @@ module kenyaite_noc_tb;
     wait_registers();
   endtask
 
+  // Port reset: reg_rst_n falls at a random phase and is low at exactly two
+  // rising reg_clk edges, with no access in progress.
+  task automatic register_port_reset();
+    @(posedge reg_clk);
+    #($urandom_range(9000, 500) * 1ps);
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    @(posedge reg_clk);
+    #($urandom_range(9500, 500) * 1ps);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // A CTRL write of 1 raised as the register port leaves its own reset, in
+  // mid-traffic and with no network reset near it. It must be applied as
+  // written, whether CTRL was 1 or 0 before, and the traffic goes on.
+  task automatic test_reg_reset_ctrl();
+    mask_set_t new_masks = random_masks();
+    queue_write(ADDR_CTRL, 32'h0);
+    queue_masks(new_masks);
+    wait_registers();
+    masks = new_masks;
+    enable_traffic();
+    build_work_sets(10);
+    write_percent = 30;
+    own_read_percent = 30;
+    raw_percent = 20;
+    start_traffic(TRAFFIC_MIXED, -1);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      int posted;
+      bit was_on = round % 2 == 0;
+      string what = $sformatf("CTRL write of 1 raised as reg_rst_n rises, with CTRL at %0d before (round %0d)", was_on, round);
+      wait_cycles($urandom_range(200, 50));
+      if (!was_on) begin
+        stop_traffic();
+        wait_idle(3000, "traffic before CTRL is cleared");
+        queue_write(ADDR_CTRL, 32'h0);
+      end
+      wait_registers();
+
+      register_port_reset();
+      posted = post_access(1'b1, ADDR_CTRL, 32'h1);
+      wait (host_done == posted);
+      if (host_aborted) fail($sformatf("%s: abandoned", what));
+      if (enable_state != ENABLE_ON) fail($sformatf("%s: the bench counts it as held over a network reset", what));
+      queue_check(ADDR_CTRL, 32'h1, what);
+      wait_registers();
+      if (!was_on) begin
+        settle_credits();
+        start_traffic(TRAFFIC_MIXED, -1);
+      end
+    end
+    stop_traffic();
+    wait_idle(3000, "traffic through CTRL writes after register-port resets");
+    check_idle(1'b1);
+  endtask
+
+  // A start in which the register port leaves reset 40 to 200 reg_clk cycles
+  // after the network. No request can have been pending when that network
+  // reset began, so the first access, a CTRL write of 1, is applied as
+  // written.
+  task automatic test_reg_release_late();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 4; round++) begin
+      int posted;
+      int gap = $urandom_range(200, 40);
+      string what = $sformatf("first CTRL write after a register-port release %0d reg_clk cycles after the network's", gap);
+      wait_registers();
+      #($urandom_range(10000) * 1ps);
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      #(40ns);
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (gap) @(posedge reg_clk);
+      #($urandom_range(9500, 500) * 1ps);
+      reg_rst_n = 1'b1;
+      posted = post_access(1'b1, ADDR_CTRL, 32'h1);
+      wait (host_done == posted);
+      if (host_aborted) fail($sformatf("%s: abandoned", what));
+      if (enable_state != ENABLE_ON) fail($sformatf("%s: the bench counts it as held over a network reset", what));
+      queue_check(ADDR_CTRL, 32'h1, what);
+      wait_registers();
+      settle_credits();
+    end
+  endtask
+
+  // A CTRL write of 1 raised as the register port leaves its own reset, and
+  // a network reset of two or three clk cycles 0.5 to 15 ns after reg_req
+  // rises, mostly before the network clock can have seen the port's release.
+  // The write was pending when the network reset began, so it leaves enable
+  // at 0.
+  task automatic test_release_then_reset();
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 12; step++) begin
+      int posted;
+      real offset = 0.5 + step * 14.5 / 11.0;
+      string what = $sformatf("CTRL write raised after a register-port reset, %0.1f ns before a short network reset", offset);
+      wait_registers();
+      wait_ctrl_settle();
+      register_port_reset();
+      posted = post_access(1'b1, ADDR_CTRL, 32'h1);
+      @(posedge reg_req);
+      #(offset * 1ns);
+      rst_n = 1'b0;
+      #((2 + $urandom_range(900, 100) / 1000.0) * period_ns * 1ns);
+      rst_n = 1'b1;
+      wait (host_done == posted);
+      if (host_aborted) fail($sformatf("%s: abandoned", what));
+      if (enable_state != ENABLE_OFF) fail($sformatf("%s: the bench does not count it as held over the reset", what));
+      queue_check(ADDR_CTRL, 32'h0, what);
+      wait_registers();
+      wait_cycles(40);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        if (req_credit[p] != 0) fail($sformatf("%s: port %0d got l2_req credits", what, p));
+      end
+    end
+  endtask
+
   task automatic test_hash_mask();
     mask_set_t new_masks = random_masks();
     mask_set_t ignored = random_masks();
@@ -2215,6 +2335,9 @@ module kenyaite_noc_tb;
       "ctrl_short_reset": test_ctrl_short_reset();
       "read_then_reset": test_read_then_reset();
       "ack_then_reset": test_ack_then_reset();
+      "reg_reset_ctrl": test_reg_reset_ctrl();
+      "reg_release_late": test_reg_release_late();
+      "release_then_reset": test_release_then_reset();
       "hash_mask": test_hash_mask();
       "reset_masks": test_reset_masks();
       "fairness": test_fairness();
