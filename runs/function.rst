@@ -341,3 +341,34 @@ Each column was run with the bench's Verilator command on a copy of the
 RTL (the middle column changes only the first branch of the ``notice_owed``
 register). ``make bench-depths`` now also runs ``reg_reset,reg_reset_ctrl``
 at depths 2 and 4.
+
+On the fixed RTL (0ae0eae):
+
+======================================================  ====================================
+Run                                                     Result
+======================================================  ====================================
+``--only lock,design,bench,coverage,mutants -j 4``,     bench 16 of 16 (56 s of simulation
+``kenyaite_noc``                                        in all), lines 558 of 558 and
+                                                        branches 249 of 249, mutants 28 of
+                                                        30 and 17 of 20 (survivors as
+                                                        before)
+the same, ``noc_quad`` (``-j 3``)                       bench 15 of 15, lines 280 of 280 and
+                                                        branches 129 of 129, mutants 28 of
+                                                        30 and 19 of 20
+``make bench-depths``                                   5 runs at each of the depths 2 and
+                                                        4 pass (2 and 4 credits per port)
+``make bench-faults``                                   3 of 3 planted faults rejected
+``make four-state``                                     pass (3,039 clk and 251 reg_clk
+                                                        samples), planted fault rejected
+``make reset-crossing``                                 pass on the top's synthesised
+                                                        netlist, planted netlist rejected
+``make regs-window``                                    latest marked CTRL write raised
+                                                        85.8 ns after the release, 50 ns
+                                                        rejected
+``--early`` on the top's synthesised netlist            sdc 23 of 23, constrained 19 of 19,
+                                                        exceptions 3 of 3
+``--only crossings`` on the top's floorplan database    13 of 13; without the new entry for
+(a copy of the configuration pointing at it)            ``reg_rst_n`` 12 of 12, since the
+                                                        reset entry then takes the new
+                                                        synchroniser as a reset chain
+======================================================  ====================================

@@ -36,6 +36,7 @@ just before that commit took them in.
 | Mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 29 / 18 | same run | 5120fd5 |
 | Requester credit obligation (review S3) and scan enable held in func | asserted in every run | bench assertions `requester_credit_while_waiting` and `func_mode` pass in the twelve runs; `make bench-faults` rejects 3 of 3 planted faults | same run; `make bench-faults` | 2458124 |
 | Register access across a network reset (review S4) | no `reg_ack` in or just after the reset | `+test=reset_in_ack` failed with 11 errors on the earlier `noc_regs` (77f22d8) and passes after its fix | same run | 5120fd5 |
+| CTRL write after a register-port reset | applied as written, and left at enable 0 when a network reset follows it | `reg_reset_ctrl` and `reg_release_late` fail on the RTL of 9fff503 (CTRL reads 0) and pass; `release_then_reset` passes, and fails with the owed notice cleared on `port_ready` instead; bench 16 of 16, coverage 100% (558 lines, 249 branches), mutants 28 of 30 / 17 of 20 | `signoff run signoff/kenyaite_noc.toml --only lock,design,bench,coverage,mutants -j 4`, runs/function.rst ('Register-port reset and the network-reset notice') | 0ae0eae |
 | Line and branch coverage, partition | >= 90% | 100% and 100% | `signoff run signoff/noc_quad.toml --only lock,design,bench,coverage,mutants`, runs/function.rst | 5120fd5 |
 | Mutants caught, partition | 26 of 30 / 14 of 20 | 28 / 19 | same run | 5120fd5 |
 | Workload in the reference model, 3 entries | >= 0.4 | 0.438 | `model/noc_model.py --table` | f377277 |
@@ -113,7 +114,12 @@ depth became a build setting of both levels at 221a83c. The partition's
 netlist at depth 3 is unchanged, and the top's changes are in `noc_regs`
 alone. The function checks of both levels, the four-state simulation and
 the own checks above pass on them (runs/function.rst, 'Register port
-across a network reset, and the flit buffer depth').
+across a network reset, and the flit buffer depth'). At 0ae0eae the port
+stopped counting its own reset as a network reset, which had left the
+first CTRL write after every register-port reset at enable 0; the `clk`
+side now follows the `reg_rst_n` pin through a synchroniser
+(runs/function.rst, 'Register-port reset and the network-reset notice').
+The top's changes are again in `noc_regs` alone.
 
 The partition is laid out again (runs/partition_closure.rst, 'Rebuild for
 the repaired RTL, with on-grid stacks'): from synthesis, with
@@ -141,9 +147,11 @@ route after four. Its final stage read setup -129.1 ps, because the ECO
 stage had started 97 delay cells for partition inputs at the partition's
 origin and the legaliser left them 100 to 253 um from their pins. From
 303d35a such a cell starts at its pin. The top's ECO stage was started
-again on that fix, and its route had not finished when the session ended
-(it stopped twice with DRT-1231 at the same two scan-enable pins as the
-first run). A wrapping credit (`u_quad0/peer2_req_in_credit` into
+again on that fix, and was stopped in its route when the register-port
+fix of 0ae0eae changed the top's RTL, so that the top is laid out once
+with both. That layout runs from synthesis (`make -o
+build/noc_quad/5_eco.odb THREADS=8 ROUTE_THREADS=10 top-final` at
+0ae0eae), and none of its figures is in this table yet. A wrapping credit (`u_quad0/peer2_req_in_credit` into
 `u_link_2_2`) misses setup by 18.0 ps at SS alone, and no size of its
 first buffer meets it. The new top has not been signed off, and every
 other top figure in the table and below is of the top of 11fec19, with
@@ -174,8 +182,9 @@ Open: the partition's router short at a register file's edge (both of
 this rebuild's shorts lie at the one pin edge with an M5 strap pair
 0.16 um outside it, runs/partition_closure.rst, 'The short's geometry'),
 its setup, its `l2_req` hold, clock slew and port register skew and slew
-pins; the top's ECO stage run again with the cell placement of 303d35a,
-the wrapping credit's setup, and the new top's sign-off and own checks; the late change on that new base, its
+pins; the top's layout from synthesis with the register-port fix of
+0ae0eae and the cell placement of 303d35a, the wrapping credit's setup,
+and the new top's sign-off and own checks; the late change on that new base, its
 budgets at the moved ports and its own sign-off configuration, which has
 not run; and the release run (`make signoff` from a clean checkout), which
 takes longer than one session on this machine (the partition alone, from
