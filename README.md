@@ -151,7 +151,13 @@ again on that fix, and was stopped in its route when the register-port
 fix of 0ae0eae changed the top's RTL, so that the top is laid out once
 with both. That layout runs from synthesis (`make -o
 build/noc_quad/5_eco.odb THREADS=8 ROUTE_THREADS=10 top-final` at
-0ae0eae), and none of its figures is in this table yet. A wrapping credit (`u_quad0/peer2_req_in_credit` into
+0ae0eae): no overflow and setup +8.6 ps, hold +4.9 ps at global route;
+detailed route clean after six passes (8,860 s); after repair setup
++1.7 ps and hold -6.1 ps (8 endpoints) with both corners loaded; its ECO
+stage (16 hold cells, 96 cells resized, 192 nets rerouted) had not
+finished when the session ended, so the table has no row for it yet
+(runs/top_closure.rst, 'The top laid out from synthesis with the
+register-port reset fix'). A wrapping credit (`u_quad0/peer2_req_in_credit` into
 `u_link_2_2`) misses setup by 18.0 ps at SS alone, and no size of its
 first buffer meets it. The new top has not been signed off, and every
 other top figure in the table and below is of the top of 11fec19, with
