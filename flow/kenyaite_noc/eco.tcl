@@ -10,6 +10,12 @@ foreach vt {L SL} {
   }
 }
 # Data slew: every driver takes the size two steps up in its own family
-# (no data_upsizes table). Setup: the top's slow wires are the links'
-# placement buffers, one load each, so their drivers take a larger size.
-set eco_setup_upsize 1
+# (no data_upsizes table).
+
+# Steps taken
+# The setup step upsized the two buffers of one link credit, and the router
+# laid their nets again with detours (36 to 42 fF on the leg across a
+# partition), so that path went from -2.5 ps after repair to -80.5 ps at
+# the final stage (runs/top_closure.rst). Setup is left to repair before
+# the ECO.
+set eco_steps {clock slew hold}

@@ -83,7 +83,7 @@ just before that commit took them in.
 | Static IR drop, top | <= 1.0% (M9 pins to the via stacks) | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, its solver joining each partition's supply pin at the middle of each M5 strap (a row with reason 'tool:' in signoff/pending); own estimate (`make top-ir`, standing in): 1.44% / 1.42% at the via stacks over the partitions and 11.19% / 10.67% at the landing macros, open | `signoff run signoff/kenyaite_noc.toml`; `make top-ir`, runs/top_ir.rst | 7d2a34e; 39a329a on 7d2a34e |
 | DRC, partition | no class beyond a stock block's | PASS (14,497 markers in 10 rules that stock blocks break too, not judged) | same run | 44f4dad |
 | DRC and LVS, top | clean | DRC: nothing judged in the 274 of 1,368 windows that the deck drew (112,763 markers in 21 rules that stock blocks break too); LVS PASS (7 of 7, 598 s, about 5 GB; killed out of memory at 42.9 GB on the first floorplan's route of 7d2a34e); both failed only on their stale pending rows, since removed ; on the rebuilt top DRC PASS on 274 windows (3,505 s), LVS PASS (510 s) and routing PASS (791 s) | `signoff run --only drc`, `--only lvs`, `--only routing`, runs/top_closure.rst | 2c2ec20; 11fec19 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL on the rebuild: 23 checks passed (LVS, DRC, IR, equivalence, bench, coverage, mutants, gatesim among them); failed routing (one short, now a pending row) and ir (its stale pending row, now removed); open: slack, clocks (clock slew 93.4 ps at TT on 36 pins, port register skew 45.5 ps at SS), electrical (29 slew pins at SS) | same run | 44f4dad |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN on the rebuild, built again from synthesis on a new machine with equal figures: 24 checks passed (LVS, DRC, IR, equivalence, bench, coverage, mutants, gatesim among them); open: routing (one short), slack, clocks (clock slew 93.4 ps at TT on 36 pins, port register skew 45.5 ps at SS), electrical (29 slew pins at SS) | `signoff run signoff/noc_quad.toml -j 6 --record`, runs/partition_closure.rst ('Rebuild on a new machine') | 44f4dad, d508c1f |
 | Top sign-off | SIGNOFF PASS | rebuilt top, run in groups: slack, clocks (port register skew 30.4 ps, clock slew 42.3 ps), sdc, constrained, exceptions, LVS, routing, equivalence, bench, coverage, mutants, gatesim and 14 more pass; open: electrical (15 slew pins at SS), placement (17 cells without a tap, cause fixed in the flow at a37aa5a, not rebuilt), ir ('tool:'), levels (the partition's OPEN report); DRC PASS on the deck's 274 windows; a whole run was not tried | `signoff run --only` groups, runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
 
 ## Status
