@@ -1,16 +1,16 @@
 name,figure,value
-kenyaite_noc,bench_cycles,3041
+kenyaite_noc,bench_cycles,3233
 kenyaite_noc,bench_read_beats_per_port_cycle,0.421
 kenyaite_noc,bench_request_latency_cycles,7
 kenyaite_noc,bench_response_latency_cycles,11
-kenyaite_noc,cell_area_um2,14369.4
+kenyaite_noc,cell_area_um2,14373.2
 kenyaite_noc,core_area_um2,129897
 kenyaite_noc,die_area_um2,131615
-kenyaite_noc,hold_slack_ns,0.00186
+kenyaite_noc,hold_slack_ns,0.003051
 kenyaite_noc,period_ns,0.833
-kenyaite_noc,power_mw,747.154
-kenyaite_noc,setup_slack_ns,0.005555
-kenyaite_noc,synth_cells,66203
+kenyaite_noc,power_mw,742.677
+kenyaite_noc,setup_slack_ns,-0.002394
+kenyaite_noc,synth_cells,66216
 noc_quad,bench_cycles,3233
 noc_quad,bench_read_beats_per_port_cycle,0.421
 noc_quad,bench_request_latency_cycles,7

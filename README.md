@@ -66,6 +66,7 @@ just before that commit took them in.
 | Top rebuilt on the partition's ECO views | no overflow, no violation | held `test_mode` buffered in a chain and repair at global route with 30% margins: 0 gcells over capacity, 2 slew pins after the stage (175 at 2c2ec20), setup +6.1 ps, hold +4.7 ps; detailed route clean after 6 passes (62.8 min, 29.7 GB, 1,482,828 um, no antenna violation); the ECO stage (32 clock and 67 slew drivers upsized, 20 hold cells) rerouted 222 nets clean in 37 min | `make -o build/noc_quad/5_eco_edit.key THREADS=8 ROUTE_THREADS=10 build/kenyaite_noc/6_final.gds`, runs/top_closure.rst ('The top on the partition's ECO views, with slew repaired at its cause') | 3669b40, 11fec19 |
 | Top timing after routing | no negative slack | top rebuilt on the partition's ECO views with its own ECO stage: sign-off slack PASS, setup +5.6 ps (func, SS, `u_quad1/peer2_req_in_credit` into `u_link_3_2/req_credit_out_reg`), hold +1.9 ps at FF, func and shift; 15 pins over the 0.32 ns slew limit at SS (worst 0.558 ns), 7 at TT, 4 at FF, none over capacitance; open on slew (at 2c2ec20: setup -13.6 ps, hold -8.4 ps, 404 slew pins) | `signoff run signoff/kenyaite_noc.toml --only` with group 1 of `make signoff-top-groups`, `-j 4 --record`, runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
 | Top on the rebuilt partition's final views (repaired RTL) | no overflow, no violation, no negative slack | 0 gcells over capacity, setup +17.0 ps and hold +0.7 ps at global route; detailed route clean after 9 passes (6,983 s at ten threads, 29.8 GB, 1,484,809 um, no antenna violation); ECO stage route clean after 4 passes; final stage setup -129.1 ps on 34 endpoints (the ECO's hold cells for partition inputs legalised 100 to 253 um from their pins; the flow fixed at 303d35a, whose ECO stage rerun did not finish), hold +2.4 ps; wrapping credit into `u_link_2_2` -18.0 ps at SS alone; not signed off, open | `make -o build/noc_quad/5_eco.odb THREADS=8 ROUTE_THREADS=10 top-final`, runs/top_closure.rst ('Route and ECO stage on the rebuilt partition's final views') | 44f4dad, 0125e59 |
+| Top from synthesis with the register-port fix, both levels rebuilt on a new machine | no overflow, no violation, no negative slack | 0 gcells over capacity, setup +8.61 ps and hold +4.70 ps at global route; detailed route clean after 6 passes (3,474 s at ten threads, 29.3 GB, 1,483,700 um); after repair setup -2.5 ps, hold -8.4 ps; ECO stage without its setup step (whose upsizes had rerouted a link credit to -80.5 ps) routed clean after 4 passes; final stage setup -2.4 ps on 1 endpoint (`u_quad1/peer2_req_in_credit` into `u_link_3_2/req_credit_out_reg`), hold +3.1 ps; open | `make -o build/noc_quad/5_eco.odb THREADS=8 ROUTE_THREADS=10 top-final`, runs/top_closure.rst ('Both levels rebuilt on a new machine') | d508c1f, aa4a771 |
 | Scan chains shift a flush and a random stream | every chain | 4 of 4 in the partition (with its ECO stage, 23abad2) and 21 of 21 at the top (rebuilt top of 11fec19, 58,482 flops) | `scripts/scan_shift.sh` (the `make scan-final` commands), runs/scan.rst, runs/partition_closure.rst, runs/top_closure.rst | 23abad2, 11fec19 |
 | Flop arrival spread in the partition tree | within the 100 ps skew limit | every clk sink, register files' write clocks included: 180.4 to 351.8 ps at SS (skew 171.4 ps) and 125.9 to 233.8 ps at FF (107.9 ps), CLOCK FAIL, from a register file's early write clock to the latest leaf in `u_req2` (SS) or `u_rsp2` (FF); open | `scripts/clock_insertion.tcl` (the `make flat-quad` command, by hand), same record | 44f4dad |
 | Partition clock tree, scripted (P3) | every sink within about 300 ps, spread within about 60 ps | flops 280.4 to 333.4 ps at SS (53 ps spread, mean 299.6 ps) and flop clock slew 47.7 ps at TT, with placement parasitics; 2,769 hold cells (2,814 before), 1,653 of them ahead of input ports; not yet measured routed and extracted, open | `make THREADS=8 build/noc_quad/4_cts.odb`, runs/partition_closure.rst | 75c7166 |
@@ -84,7 +85,7 @@ just before that commit took them in.
 | DRC, partition | no class beyond a stock block's | PASS (14,497 markers in 10 rules that stock blocks break too, not judged) | same run | 44f4dad |
 | DRC and LVS, top | clean | DRC: nothing judged in the 274 of 1,368 windows that the deck drew (112,763 markers in 21 rules that stock blocks break too); LVS PASS (7 of 7, 598 s, about 5 GB; killed out of memory at 42.9 GB on the first floorplan's route of 7d2a34e); both failed only on their stale pending rows, since removed ; on the rebuilt top DRC PASS on 274 windows (3,505 s), LVS PASS (510 s) and routing PASS (791 s) | `signoff run --only drc`, `--only lvs`, `--only routing`, runs/top_closure.rst | 2c2ec20; 11fec19 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN on the rebuild, built again from synthesis on a new machine with equal figures: 24 checks passed (LVS, DRC, IR, equivalence, bench, coverage, mutants, gatesim among them); open: routing (one short), slack, clocks (clock slew 93.4 ps at TT on 36 pins, port register skew 45.5 ps at SS), electrical (29 slew pins at SS) | `signoff run signoff/noc_quad.toml -j 6 --record`, runs/partition_closure.rst ('Rebuild on a new machine') | 44f4dad, d508c1f |
-| Top sign-off | SIGNOFF PASS | rebuilt top, run in groups: slack, clocks (port register skew 30.4 ps, clock slew 42.3 ps), sdc, constrained, exceptions, LVS, routing, equivalence, bench, coverage, mutants, gatesim and 14 more pass; open: electrical (15 slew pins at SS), placement (17 cells without a tap, cause fixed in the flow at a37aa5a, not rebuilt), ir ('tool:'), levels (the partition's OPEN report); DRC PASS on the deck's 274 windows; a whole run was not tried | `signoff run --only` groups, runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
+| Top sign-off | SIGNOFF PASS | top of aa4a771, run in groups: slack FAIL (setup -2.4 ps at SS on the one credit endpoint, hold +3.1 ps), LVS FAIL (one short at the west edge, cause not found), electrical open (7 slew pins at SS), ir open ('tool:' row, tried again: 7.98% / 9.04%); placement (taps), crossings (13 of 13), routing, equivalence, bench, coverage, mutants, gatesim and 14 more pass; drc and the clocks, sdc, constrained and exceptions group not run on it (at 11fec19 they passed) | `signoff run --only` groups, runs/top_closure.rst ('Both levels rebuilt on a new machine') | aa4a771 |
 
 ## Status
 
@@ -149,19 +150,21 @@ origin and the legaliser left them 100 to 253 um from their pins. From
 303d35a such a cell starts at its pin. The top's ECO stage was started
 again on that fix, and was stopped in its route when the register-port
 fix of 0ae0eae changed the top's RTL, so that the top is laid out once
-with both. That layout runs from synthesis (`make -o
-build/noc_quad/5_eco.odb THREADS=8 ROUTE_THREADS=10 top-final` at
-0ae0eae): no overflow and setup +8.6 ps, hold +4.9 ps at global route;
-detailed route clean after six passes (8,860 s); after repair setup
-+1.7 ps and hold -6.1 ps (8 endpoints) with both corners loaded; its ECO
-stage (16 hold cells, 96 cells resized, 192 nets rerouted) had not
-finished when the session ended, so the table has no row for it yet
-(runs/top_closure.rst, 'The top laid out from synthesis with the
-register-port reset fix'). A wrapping credit (`u_quad0/peer2_req_in_credit` into
-`u_link_2_2`) misses setup by 18.0 ps at SS alone, and no size of its
-first buffer meets it. The new top has not been signed off, and every
-other top figure in the table and below is of the top of 11fec19, with
-the RTL of 24c6e30 and the old grid's partition. The ECO scripts that the
+with both. That layout ran from synthesis at 0ae0eae and did not reach its
+final stage before its build folder was lost with a change of machine.
+Both levels were then built again from synthesis at d508c1f: the
+partition repeated 44f4dad exactly, and the top routed clean after six
+passes. Its ECO stage's setup step upsized the two buffers of a link
+credit and the reroute took that path from -2.5 ps to -80.5 ps, so the
+step was taken out of the top's ECO settings (aa4a771); the stage run
+again left setup -2.4 ps on that one endpoint and hold +3.1 ps. Its
+sign-off groups and own checks are in the table, and LVS found one short
+at the west edge whose cause is open (runs/top_closure.rst, 'Both levels
+rebuilt on a new machine'). On the earlier top a credit
+(`u_quad0/peer2_req_in_credit` into `u_link_2_2`) missed setup by 18.0 ps
+at SS alone; on this one sign-off finds a single setup miss, the credit
+into `u_link_3_2` above. Top figures in the table and below that name no later commit are of the
+top of 11fec19, with the RTL of 24c6e30 and the old grid's partition. The ECO scripts that the
 new layouts use are the flow's own ECO stage (`flow/common/route_eco.tcl`,
 `flow/common/eco_route.tcl`) and the late change (`eco/`); no earlier ECO
 or metal change was applied outside the flow's stages, so none is
