@@ -103,6 +103,10 @@ kenyaite_noc sign-off groups    sign-off      5.6       0.0         1.9         
 Late change, first trial        global route  -115.6    n/a         -42.9         n/a       n/a     129,897   1445e4f
 Late change, second trial       global route  -77.5     n/a         -42.9         n/a       n/a     129,897   1505410
 Late change on rebuilt top      final         -85.6     n/a         3.1           n/a       0       129,897   a731956
+noc_quad rebuild, new machine   sign-off      -27.1     n/a         -18.3         0         1       15,365    d508c1f
+kenyaite_noc, new machine       global route  8.6       0.0         4.7           0         n/a     129,897   d508c1f
+kenyaite_noc ECO with setup     final         -80.5     -80.5       -0.6          n/a       0       129,897   d508c1f
+kenyaite_noc ECO without setup  sign-off      -2.4      -2.4        3.1           n/a       0       129,897   aa4a771
 ==============================  ============  ========  ==========  ============  ========  ======  ========  ========
 
 The partition's placement overflow (45 gcells) and the top's (2,083 and
