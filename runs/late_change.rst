@@ -452,3 +452,32 @@ endpoints and hold +1.6 ps.
 
 Not run: ``signoff run signoff/kenyaite_noc_eco.toml`` (its sdc and clocks
 checks took 91 minutes on the base) and the flat timing of the changed top.
+
+On the top rebuilt on a new machine
+-----------------------------------
+
+``make -o build/noc_quad/5_eco.odb THREADS=8 ROUTE_THREADS=10 eco`` on the
+top of aa4a771 (runs/top_closure.rst, 'Both levels rebuilt on a new
+machine'): the change itself 2,012 s; its first route was killed out of
+memory beside an unintended restart of the base's route (same record), and
+the second, run alone, was clean after five passes (4,557, 199, 133, 7,
+0; 2,241 s); final 237 s, GDS 21 s. The final stage read setup -126.1 ps
+on 251 endpoints (worst ``l2_req_flit[586]`` into ``u_quad2``) and hold
++3.1 ps with both corners loaded.
+
+=====================================  ==========================  ==========================
+Figure (``make eco-timing``, func)     On the top of 11fec19       On the top of aa4a771
+=====================================  ==========================  ==========================
+Moved inputs, SS setup                 -85.6 ps                    -122.5 ps
+Moved outputs, SS setup                -40.2 ps                    -68.2 ps
+Kept inputs, SS setup                  +30.1 ps                    -4.7 ps
+Kept outputs, SS setup                 +121.8 ps                   +145.6 ps
+FF setup and hold, shift mode          met                         met
+=====================================  ==========================  ==========================
+
+``make eco-checks``: ECO PASS, 3.91% of the top's 87,980 logic cells
+changed (2,872 added, 496 resized, 72 moved) and none of the partition's;
+INSERTION PASS, 19,131 sinks, the largest change 0.01 ps at SS and FF.
+The moved ports miss by more than on the earlier base, and a kept input
+now misses too; these paths were not read further. The late change's
+sign-off configuration (``signoff/kenyaite_noc_eco.toml``) has not run.

@@ -75,6 +75,7 @@ just before that commit took them in.
 | Late change, own checks | changed instances <= 4% (partition) and <= 15% (top); clock arrival at every sink within 5 ps of the base at SS and FF | on the routed change of the rebuilt top: ECO PASS, 3.91% of the top's 88,038 logic cells (2,872 added, 460 resized, 108 moved), 0% of the partition; INSERTION PASS, 19,118 sinks, largest change 0.01 ps at SS and FF; the checks reject 9 of 9 planted bad inputs | `make eco-checks`, `make eco-faults`, runs/late_change.rst ('On the rebuilt top') | a731956 on 11fec19 |
 | Late change trial on the placed top with its tree | l2_ at 400 ps, met | 864 pins moved (432 on M4, 432 on M6), 2,872 repeaters; before repair at SS setup -106.6 ps, hold -43.4 ps; repair did not converge and was stopped (dd5ac2b); with repair limited to the links (6e30a97) the inputs meet 400 ps at SS and FF (setup +6.0 ps, hold +6.9 ps) and the moved outputs miss by 74.1 ps at SS (review T3), 3.82% of the top's logic cells changed, clock arrivals unchanged with placement estimates; open until a routed base exists | `eco/kenyaite_noc.tcl` on a copy of the trial's clock tree database, runs/late_change.rst | dd5ac2b; 6e30a97 |
 | Late change on the routed base | l2_ at 400 ps at SS and FF, both modes | routed clean after 4 passes (37.6 min), final and GDS by make; func at SS: moved inputs -85.6 ps, moved outputs -40.2 ps, kept inputs +30.1 ps, kept outputs +121.8 ps; FF setup and hold met, shift met; open (moved outputs: the partition's `l2_rsp` pins switch too late for the top's 155 ps, review T3; moved inputs: the base's hold cells at `u_quad2` stay in the chain); its own sign-off configuration has not run | `make -o ... eco`, `make eco-timing`, runs/late_change.rst ('On the rebuilt top') | a731956 on 11fec19 |
+| Late change on the base of aa4a771 | l2_ at 400 ps at SS and FF, both modes; changed instances <= 4% / 15%; every sink within 5 ps | routed clean after 5 passes; func at SS: moved inputs -122.5 ps, moved outputs -68.2 ps, kept inputs -4.7 ps, kept outputs +145.6 ps; FF and shift met; ECO PASS (3.91% of the top's logic cells, 0% of the partition's), INSERTION PASS (19,131 sinks, 0.01 ps); open; its own sign-off configuration has not run | `make -o build/noc_quad/5_eco.odb THREADS=8 ROUTE_THREADS=10 eco`, `make eco-timing`, `make eco-checks`, runs/late_change.rst ('On the top rebuilt on a new machine') | aa4a771 |
 | RTL freeze | declared | frozen at 76d7447 with the top's size open (runs/freeze.rst) | | 76d7447 |
 | Reorder pair channels (R8) | no overflow | 78 to 87% mean use, 0 gcells over capacity | `make maps` on the placed partition, runs/congestion.rst | 2634b94 |
 | Insertion delay and skew through the hierarchy | <= 595 ps, <= 100 ps | rebuilt top on the partition of 23abad2: clk sinks 371.5 to 563.1 ps at SS (every one within 595 ps) and 237.4 to 391.6 ps at FF; skew 191.6 / 154.2 ps, from a register file's early write clock to the partition's latest leaf; reg_clk 277.1 to 320.3 ps (43.2 ps); skew open (2c2ec20: 370.4 to 558.0 ps, skew 187.6 ps) | `scripts/clock_insertion.tcl` (the `make flat-top` command), runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
@@ -180,7 +181,11 @@ routing, equivalence, the bench and 14 other checks; 15 slew pins at SS,
 on the wrapping links, whose slew inside the partition the partition's view
 hides.
 
-The late change ran on that routed top: routed clean, 3.91% of the top's
+The late change ran again on the top of aa4a771: routed clean, ECO and
+INSERTION PASS, but at SS the moved inputs miss by 122.5 ps, the moved
+outputs by 68.2 ps and the kept inputs by 4.7 ps (runs/late_change.rst,
+'On the top rebuilt on a new machine'); its own sign-off configuration
+has not run. On the top of 11fec19 it had routed clean, 3.91% of the top's
 logic cells changed, none of the partition's, every clock sink within
 0.01 ps of the base, but the moved ports miss the 400 ps budgets at SS
 (inputs -85.6 ps, outputs -40.2 ps), so it is delivered open
@@ -191,14 +196,14 @@ Open: the partition's router short at a register file's edge (both of
 this rebuild's shorts lie at the one pin edge with an M5 strap pair
 0.16 um outside it, runs/partition_closure.rst, 'The short's geometry'),
 its setup, its `l2_req` hold, clock slew and port register skew and slew
-pins; the top's layout from synthesis with the register-port fix of
-0ae0eae and the cell placement of 303d35a, the wrapping credit's setup,
-and the new top's sign-off and own checks; the late change on that new base, its
-budgets at the moved ports and its own sign-off configuration, which has
-not run; and the release run (`make signoff` from a clean checkout), which
-takes longer than one session on this machine (the partition alone, from
-synthesis to its views, took about 4 h 20 min here, its route 2 h 52 min
-of that).
+pins; the top's 2.4 ps setup miss on one link credit, its LVS short at the
+west edge, its slew pins, and its DRC and clocks, sdc, constrained and
+exceptions groups, floorplan check, flat timing, clock report and own IR
+estimate, which have not run on the top of aa4a771; the late change's
+budgets and its own sign-off configuration, which has not run; and the
+release run (`make signoff` from a clean checkout). On the machine of
+this rebuild the partition took about 1 h 50 min from synthesis to its
+views (its route 68 min) and the top about 2 h 40 min to its final stage.
 
 ### Where the sign-off command cannot serve the top
 
