@@ -203,7 +203,7 @@ estimate, which have not run on the top of aa4a771; the late change's
 budgets and its own sign-off configuration, which has not run; and the
 release run (`make signoff` from a clean checkout). On the machine of
 this rebuild the partition took about 1 h 50 min from synthesis to its
-views (its route 68 min) and the top about 2 h 40 min to its final stage.
+views (its route 68 min) and the top about 2 h 30 min to its first final stage.
 
 ### Where the sign-off command cannot serve the top
 
