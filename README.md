@@ -86,7 +86,7 @@ just before that commit took them in.
 | DRC, partition | no class beyond a stock block's | PASS (14,497 markers in 10 rules that stock blocks break too, not judged) | same run | 44f4dad |
 | DRC and LVS, top | clean | DRC: nothing judged in the 274 of 1,368 windows that the deck drew (112,763 markers in 21 rules that stock blocks break too); LVS PASS (7 of 7, 598 s, about 5 GB; killed out of memory at 42.9 GB on the first floorplan's route of 7d2a34e); both failed only on their stale pending rows, since removed ; on the rebuilt top DRC PASS on 274 windows (3,505 s), LVS PASS (510 s) and routing PASS (791 s) | `signoff run --only drc`, `--only lvs`, `--only routing`, runs/top_closure.rst | 2c2ec20; 11fec19 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN on the rebuild, built again from synthesis on a new machine with equal figures: 24 checks passed (LVS, DRC, IR, equivalence, bench, coverage, mutants, gatesim among them); open: routing (one short), slack, clocks (clock slew 93.4 ps at TT on 36 pins, port register skew 45.5 ps at SS), electrical (29 slew pins at SS) | `signoff run signoff/noc_quad.toml -j 6 --record`, runs/partition_closure.rst ('Rebuild on a new machine') | 44f4dad, d508c1f |
-| Top sign-off | SIGNOFF PASS | top of aa4a771, run in groups: slack FAIL (setup -2.4 ps at SS on the one credit endpoint, hold +3.1 ps), LVS FAIL (one short at the west edge, cause not found), electrical open (7 slew pins at SS), ir open ('tool:' row, tried again: 7.98% / 9.04%); placement (taps), crossings (13 of 13), routing, equivalence, bench, coverage, mutants, gatesim and 14 more pass; drc and the clocks, sdc, constrained and exceptions group not run on it (at 11fec19 they passed) | `signoff run --only` groups, runs/top_closure.rst ('Both levels rebuilt on a new machine') | aa4a771 |
+| Top sign-off | SIGNOFF PASS | top of aa4a771, run in groups: slack FAIL (setup -2.4 ps at SS on the one credit endpoint, hold +3.1 ps), LVS FAIL (one short at the west edge, cause not found), clocks FAIL (port register skew 57.6 ps at SS on 72 `hbm_` registers), electrical open (7 slew pins at SS), ir open ('tool:' row, tried again: 7.98% / 9.04%); placement (taps), crossings (13 of 13), sdc, constrained, exceptions, routing, equivalence, bench, coverage, mutants, gatesim and 13 more pass; drc not run on it (it passed at 11fec19) | `signoff run --only` groups, runs/top_closure.rst ('Both levels rebuilt on a new machine') | aa4a771 |
 
 ## Status
 
@@ -197,8 +197,8 @@ this rebuild's shorts lie at the one pin edge with an M5 strap pair
 0.16 um outside it, runs/partition_closure.rst, 'The short's geometry'),
 its setup, its `l2_req` hold, clock slew and port register skew and slew
 pins; the top's 2.4 ps setup miss on one link credit, its LVS short at the
-west edge, its slew pins, and its DRC and clocks, sdc, constrained and
-exceptions groups, floorplan check, flat timing, clock report and own IR
+west edge, its port register skew (57.6 ps), its slew pins, and its DRC,
+floorplan check, flat timing, clock report and own IR
 estimate, which have not run on the top of aa4a771; the late change's
 budgets and its own sign-off configuration, which has not run; and the
 release run (`make signoff` from a clean checkout). On the machine of
