@@ -488,7 +488,7 @@ $(eco_dir)/6_final.odb: $(eco_dir)/6_final.key
 $(eco_dir)/6_final.spef $(eco_dir)/6_final.v $(eco_dir)/6_final.def: $(eco_dir)/6_final.odb
 
 $(eco_dir)/gds.key: $(eco_dir)/6_final.odb $(kenyaite_noc_gds_inputs) FORCE
-	$(call stage_key,$< $(eco_dir)/6_final.def $(kenyaite_noc_gds_inputs) flow/common/gds.sh)
+	$(call stage_key,$< $(eco_dir)/6_final.def $(kenyaite_noc_gds_inputs) flow/common/gds.sh flow/common/gds_vias.py)
 
 $(eco_dir)/6_final.gds: $(eco_dir)/gds.key
 	$(call run_tool,env LEVEL=kenyaite_noc OUT_DIR=$(eco_dir) LEFS="$(cell_lefs) $(kenyaite_noc_gds_lefs)" \

@@ -267,7 +267,7 @@ build/$(1)/6_final.odb: build/$(1)/6_final.key
 build/$(1)/6_final.spef build/$(1)/6_final.v build/$(1)/6_final.def: build/$(1)/6_final.odb
 
 build/$(1)/gds.key: build/$(1)/6_final.odb $$($(1)_gds_inputs) FORCE
-	$$(call stage_key,$$< build/$(1)/6_final.def $$($(1)_gds_inputs) flow/common/gds.sh)
+	$$(call stage_key,$$< build/$(1)/6_final.def $$($(1)_gds_inputs) flow/common/gds.sh flow/common/gds_vias.py)
 
 build/$(1)/6_final.gds: build/$(1)/gds.key
 	$$(call run_tool,env LEVEL=$(1) OUT_DIR=build/$(1) LEFS="$(cell_lefs) $$($(1)_gds_lefs)" GDS_INPUTS="$(cell_gds) $$($(1)_gds_inputs)" flow/common/gds.sh,build/$(1)/logs/6_gds.log,$(1) gds)

@@ -24,6 +24,11 @@ done
 "$python" "$FLOW_HOME/util/generate_klayout_tech.py" --template "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt" \
   --output klayout.lyt --lef-files "${lefs[@]}" --reference-dir .
 
+# No GDS read into the stream may hold a cell under the name of one of this
+# level's generated vias, which would take the shapes of both
+# (flow/common/gds_vias.py).
+"$python" "$root/flow/common/gds_vias.py" clash 6_final.def $inputs
+
 # The register files have no layout, so they stay empty cells.
 export GDS_ALLOW_EMPTY='fake.*'
 klayout -zz -rd design_name="$LEVEL" -rd in_def=6_final.def -rd in_files="$inputs" -rd seal_file="" \
@@ -38,3 +43,7 @@ if grep -E "Macro not found in LEF|Invalid via name|Cannot determine routing lay
   exit 1
 fi
 test -s 6_final.gds
+
+# The level's generated vias take its name, so that a level above can read
+# this GDS beside its own vias.
+"$python" "$root/flow/common/gds_vias.py" rename 6_final.def 6_final.gds "$LEVEL"
