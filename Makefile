@@ -66,7 +66,7 @@ check-floorplan-faults-top: build/kenyaite_noc/3_place.odb
 SIGNOFF_CORES := 8
 .PHONY: ci function early model four-state
 
-ci: function bench-faults bench-depths four-state reset-crossing regs-window margin-faults ci-place check-floorplan-faults early
+ci: function bench-faults bench-depths four-state reset-crossing regs-window margin-faults gds-vias-faults ci-place check-floorplan-faults early
 
 function:
 	signoff run signoff/kenyaite_noc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/kenyaite_noc.function
@@ -77,7 +77,7 @@ function:
 # its l2_rsp credits while it waits for an l2_req credit (finding S3 of
 # doc/design_review.rst), and scan_en or test_mode raised in a func run. The
 # bench's twelve runs must pass first.
-.PHONY: bench-faults
+.PHONY: bench-faults gds-vias-faults
 bench-faults:
 	scripts/bench_faults.sh --cores $(SIGNOFF_CORES) --out build/bench_faults
 
@@ -299,6 +299,20 @@ margin-faults:
 	@if scripts/margin_overflow.py tests/cases/margin_overflow_east.rpt --y-min 0 --y-max $(NORTH_MARGIN_Y) \
 	    --x-min $(EAST_MARGIN_X) --name east; then \
 	  echo "margin check passed tests/cases/margin_overflow_east.rpt"; exit 1; fi
+
+# The stream's via names (flow/common/gds_vias.py): a partition GDS that
+# holds a cell named as one of the top's generated vias fails, as does a DEF
+# without its VIAS section; once renamed with the partition's name it passes.
+gds_vias_dir := build/tests/gds_vias
+gds-vias-faults:
+	@mkdir -p $(gds_vias_dir)
+	$(KLAYOUT_PYTHON) tests/cases/gds_vias_cells.py $(gds_vias_dir)/partition.gds VIA_VIA45_1_2_58_58
+	@if $(KLAYOUT_PYTHON) flow/common/gds_vias.py clash tests/cases/gds_vias_top.def $(gds_vias_dir)/partition.gds; then \
+	  echo "via name check passed a clash"; exit 1; fi
+	@if $(KLAYOUT_PYTHON) flow/common/gds_vias.py clash tests/cases/gds_vias_no_section.def $(gds_vias_dir)/partition.gds; then \
+	  echo "via name check passed a DEF without vias"; exit 1; fi
+	$(KLAYOUT_PYTHON) flow/common/gds_vias.py rename tests/cases/gds_vias_partition.def $(gds_vias_dir)/partition.gds noc_quad
+	$(KLAYOUT_PYTHON) flow/common/gds_vias.py clash tests/cases/gds_vias_top.def $(gds_vias_dir)/partition.gds
 
 # M6 over the partitions as the top's global router sets it up (the level's
 # correction of its transition-layer rule), on a database without routes;

@@ -248,7 +248,7 @@ assertions must reject (`make bench-faults`), the bench at flit buffer
 depths 2 and 4 (`make bench-depths`), the four-state reset simulation with its planted
 fault, the check that the network reset reaches no register as data except a
 synchroniser's first stage, on the top's synthesised netlist and on a planted
-netlist (`make reset-crossing`), takes the partition through synthesis, floorplan and placement
+netlist (`make reset-crossing`), the stream's check that no GDS it reads holds a cell named as one of the level's own generated vias, against a planted clash and a DEF without vias (`make gds-vias-faults`), takes the partition through synthesis, floorplan and placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), holds the placed partition to its
 floorplan and scan targets, shows that this check rejects four broken inputs
