@@ -83,10 +83,10 @@ just before that commit took them in.
 | Flat timing across the hierarchy | no negative slack | rebuilt top: func setup -225.6 ps (SS, 162 endpoints: the wrapping link `place18647` into `u_quad3`, 918.7 ps of slew at the partition's first hold cell), hold -9.5 ps at FF (284); open (2c2ec20: -392.2 ps, 347 endpoints) | `scripts/flat_timing.tcl` (`make flat-top`), runs/top_closure.rst ('Sign-off and own checks on the rebuilt top') | 11fec19 |
 | Static IR drop, partition | <= 2.0% (from the top's via stacks down) | 1.98% in sign-off, passes (2.042% on VSS on the old grid at 23abad2) | `signoff run signoff/noc_quad.toml -j 6 --record`, same record | 44f4dad |
 | Static IR drop, top | <= 1.0% (M9 pins to the via stacks) | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, its solver joining each partition's supply pin at the middle of each M5 strap (a row with reason 'tool:' in signoff/pending); own estimate (`make top-ir`, standing in): 1.44% / 1.42% at the via stacks over the partitions and 11.19% / 10.67% at the landing macros, open | `signoff run signoff/kenyaite_noc.toml`; `make top-ir`, runs/top_ir.rst | 7d2a34e; 39a329a on 7d2a34e |
-| DRC, partition | no class beyond a stock block's | PASS (14,497 markers in 10 rules that stock blocks break too, not judged) | same run | 44f4dad |
-| DRC and LVS, top | clean | DRC: nothing judged in the 274 of 1,368 windows that the deck drew (112,763 markers in 21 rules that stock blocks break too); LVS PASS (7 of 7, 598 s, about 5 GB; killed out of memory at 42.9 GB on the first floorplan's route of 7d2a34e); both failed only on their stale pending rows, since removed ; on the rebuilt top DRC PASS on 274 windows (3,505 s), LVS PASS (510 s) and routing PASS (791 s) | `signoff run --only drc`, `--only lvs`, `--only routing`, runs/top_closure.rst | 2c2ec20; 11fec19 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN on the rebuild, built again from synthesis on a new machine with equal figures: 24 checks passed (LVS, DRC, IR, equivalence, bench, coverage, mutants, gatesim among them); open: routing (one short), slack, clocks (clock slew 93.4 ps at TT on 36 pins, port register skew 45.5 ps at SS), electrical (29 slew pins at SS) | `signoff run signoff/noc_quad.toml -j 6 --record`, runs/partition_closure.rst ('Rebuild on a new machine') | 44f4dad, d508c1f |
-| Top sign-off | SIGNOFF PASS | top of aa4a771, run in groups: slack FAIL (setup -2.4 ps at SS on the one credit endpoint, hold +3.1 ps), LVS FAIL (one short at the west edge, cause not found), clocks FAIL (port register skew 57.6 ps at SS on 72 `hbm_` registers), electrical open (7 slew pins at SS), ir open ('tool:' row, tried again: 7.98% / 9.04%); placement (taps), crossings (13 of 13), sdc, constrained, exceptions, routing, equivalence, bench, coverage, mutants, gatesim and 13 more pass; drc not run on it (it passed at 11fec19) | `signoff run --only` groups, runs/top_closure.rst ('Both levels rebuilt on a new machine') | aa4a771 |
+| DRC, partition | no class beyond a stock block's | PASS on 36 of 169 windows (14,497 markers in 10 rules that stock blocks break too, not judged), signoff 1.6d, on the stream with the level's own via names | `signoff run signoff/noc_quad.toml -j 6 --record`, runs/top_closure.rst ('Generated via names in the stream') | d508c1f layout, bd3d030 stream |
+| DRC and LVS, top | clean | top of aa4a771: DRC fails M4.W.3, M4.S.1 and M4.AUX.3 and LVS finds one short at (2.580, 116.610) um, both from the stream, which drew the partition's 120 x 96 nm M4 pad of the via `VIA45_1_2_58_58` at each of the top's rail stacks (104 x 24 nm in the database); the stream now names each level's generated vias after the level and fails on a clash. On the top's floorplan streamed with the final partition GDS the flow's deck gives 74,844 M4.W.3 markers before the renaming and 2 after (the partition's own macro-bar via); sign-off DRC and LVS have not run on a top streamed with the fix | flow deck on cut GDS files, runs/top_closure.rst ('Generated via names in the stream') | aa4a771; bd3d030 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (signoff 1.6d), on the partition built again from synthesis with equal figures and streamed with its own via names: 24 checks passed (LVS, DRC, IR, equivalence, bench, coverage, mutants, gatesim among them); open: routing (one short), slack, clocks (clock slew 93.4 ps at TT on 36 pins, port register skew 45.5 ps at SS), electrical (29 slew pins at SS) | `signoff run signoff/noc_quad.toml -j 6 --record`, runs/partition_closure.rst ('Rebuild on a new machine'), runs/top_closure.rst ('Generated via names in the stream') | 44f4dad, d508c1f; bd3d030 stream |
+| Top sign-off | SIGNOFF PASS | top of aa4a771, run in groups: slack FAIL (setup -2.4 ps at SS on the one credit endpoint, hold +3.1 ps), LVS FAIL (one short at the west edge, from the stream's merged via cell, fixed in the stream at bd3d030 and not run since), DRC fails three M4 rules from the same cause (not run since the fix), clocks FAIL (port register skew 57.6 ps at SS on 72 `hbm_` registers), electrical open (7 slew pins at SS), ir open ('tool:' row, tried again: 7.98% / 9.04%); placement (taps), crossings (13 of 13), sdc, constrained, exceptions, routing, equivalence, bench, coverage, mutants, gatesim and 13 more pass | `signoff run --only` groups, runs/top_closure.rst ('Both levels rebuilt on a new machine') | aa4a771 |
 
 ## Status
 
@@ -159,9 +159,13 @@ passes. Its ECO stage's setup step upsized the two buffers of a link
 credit and the reroute took that path from -2.5 ps to -80.5 ps, so the
 step was taken out of the top's ECO settings (aa4a771); the stage run
 again left setup -2.4 ps on that one endpoint and hold +3.1 ps. Its
-sign-off groups and own checks are in the table, and LVS found one short
-at the west edge whose cause is open (runs/top_closure.rst, 'Both levels
-rebuilt on a new machine'). On the earlier top a credit
+sign-off groups and own checks are in the table (runs/top_closure.rst,
+'Both levels rebuilt on a new machine'). Its LVS short and the DRC
+markers on three M4 rules came from the stream, which merged a via cell of
+the partition's GDS into the top's vias of the same name; the stream now
+gives each level's generated vias the level's name (runs/top_closure.rst,
+'Generated via names in the stream'), and the top has not been streamed or
+signed off with that fix. On the earlier top a credit
 (`u_quad0/peer2_req_in_credit` into `u_link_2_2`) missed setup by 18.0 ps
 at SS alone; on this one sign-off finds a single setup miss, the credit
 into `u_link_3_2` above. Top figures in the table and below that name no later commit are of the
@@ -177,7 +181,7 @@ route run with 30% margins, routed clean in 62.8 minutes and went through
 its own ECO stage (runs/top_closure.rst). Its sign-off groups pass slack
 (setup +5.6 ps, hold +1.9 ps), clocks, sdc, constrained, exceptions, LVS,
 routing, equivalence, the bench and 14 other checks; 15 slew pins at SS,
-17 cells without a tap and IR (the 'tool:' row) stay open; DRC passes. Flat timing still misses setup by 225.6 ps
+17 cells without a tap and IR (the 'tool:' row) stay open. Flat timing still misses setup by 225.6 ps
 on the wrapping links, whose slew inside the partition the partition's view
 hides.
 
@@ -196,14 +200,16 @@ Open: the partition's router short at a register file's edge (both of
 this rebuild's shorts lie at the one pin edge with an M5 strap pair
 0.16 um outside it, runs/partition_closure.rst, 'The short's geometry'),
 its setup, its `l2_req` hold, clock slew and port register skew and slew
-pins; the top's 2.4 ps setup miss on one link credit, its LVS short at the
-west edge, its port register skew (57.6 ps), its slew pins, and its DRC,
-floorplan check, flat timing, clock report and own IR
+pins; the top's 2.4 ps setup miss on one link credit, its port register
+skew (57.6 ps), its slew pins, its DRC and LVS on a stream with the
+renamed vias, its floorplan check, flat timing, clock report and own IR
 estimate, which have not run on the top of aa4a771; the late change's
 budgets and its own sign-off configuration, which has not run; and the
 release run (`make signoff` from a clean checkout). On the machine of
-this rebuild the partition took about 1 h 50 min from synthesis to its
-views (its route 68 min) and the top about 2 h 30 min to its first final stage.
+the d508c1f rebuild the partition took about 1 h 50 min from synthesis to
+its views (its route 68 min) and the top about 2 h 30 min to its first
+final stage; on the machine of the last partition build its detailed
+route took 8,763 s and its ECO route 2,188 s.
 
 ### Where the sign-off command cannot serve the top
 
