@@ -30,6 +30,18 @@ for both revisions (under ``build/handoff/base`` and ``build/handoff/eco``).
 The figures below that come from the top of 2c2ec20 say so; the rebuilt
 top's are in the closure record.
 
+GDS streamed before bd3d030 is not to be used: its top drew the
+partition's 120 x 96 nm M4 pad of ``VIA45_1_2_58_58`` at each of the
+top's rail stacks, which breaks M4.W.3, M4.S.1 and M4.AUX.3 and shorted
+one pad to signal wires (*Top closure to global route*, 'Generated via
+names in the stream'). From bd3d030 each level's generated power-grid
+vias are cells named after the level (``kenyaite_noc_VIA45_1_2_58_58``,
+``noc_quad_VIA45_1_2_58_58``), and the vias from the technology LEF keep
+their names (``VIA_VIA45`` and the others). A chip stream that reads the
+block's GDS into a layout that holds its own vias merges cells of one
+name, so the chip's generated vias need names of their own too. No
+hand-off has been built since that fix.
+
 
 Pins
 ====
