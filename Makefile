@@ -66,7 +66,7 @@ check-floorplan-faults-top: build/kenyaite_noc/3_place.odb
 SIGNOFF_CORES := 8
 .PHONY: ci function early model four-state
 
-ci: function bench-faults bench-depths four-state reset-crossing regs-window margin-faults gds-vias-faults ci-place check-floorplan-faults early
+ci: function bench-faults bench-depths four-state reset-crossing regs-window margin-faults gds-vias-faults macro-pads-faults ci-place check-floorplan-faults early
 
 function:
 	signoff run signoff/kenyaite_noc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/kenyaite_noc.function
@@ -143,7 +143,7 @@ four-state:
 # on each, and the project's own scripts on the final databases. Run it as
 # `make -k signoff`, so that one failing step does not hide the others.
 .PHONY: signoff signoff-quad signoff-top check-final scan-final
-signoff: signoff-quad signoff-top check-final scan-final four-state reset-crossing regs-window bench-depths flat-quad flat-top flat-faults
+signoff: signoff-quad signoff-top check-final macro-pads scan-final four-state reset-crossing regs-window bench-depths flat-quad flat-top flat-faults
 
 signoff-quad: build/noc_quad/6_final.gds
 	signoff run signoff/noc_quad.toml -j $(SIGNOFF_CORES) --out build/signoff/noc_quad
@@ -313,6 +313,33 @@ gds-vias-faults:
 	  echo "via name check passed a DEF without vias"; exit 1; fi
 	$(KLAYOUT_PYTHON) flow/common/gds_vias.py rename tests/cases/gds_vias_partition.def $(gds_vias_dir)/partition.gds noc_quad
 	$(KLAYOUT_PYTHON) flow/common/gds_vias.py clash tests/cases/gds_vias_top.def $(gds_vias_dir)/partition.gds
+
+# Supply via pads on the partition's register files (scripts/macro_pads.tcl):
+# every M4 pad of a grid via over a register file lies inside one of the
+# register file's LEF supply bars of its net. It stands in for the top's
+# sign-off DRC, which draws the top's own register files as their LEF pins
+# but not those inside the partition's GDS (signoff/pending,
+# kenyaite_noc:drc). The faults: a pad 48 nm off its bar, a pad on the
+# other net's bar, and a layout with no pad over a macro all fail.
+macro_pads_dir := build/tests/macro_pads
+macro_pads_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+macro_pads_def = env PADS_LEFS="$(macro_pads_lefs)" PADS_DEF=$(macro_pads_dir)/macro_pads_$(1).def PADS_LAYER=M4 \
+  PADS_OUT=$(macro_pads_dir)/$(1).txt openroad -no_init -exit -threads 1 scripts/macro_pads.tcl
+.PHONY: macro-pads macro-pads-faults
+macro-pads: build/noc_quad/6_final.odb
+	@mkdir -p build/noc_quad/reports
+	env PADS_DB=build/noc_quad/6_final.odb PADS_LAYER=M4 PADS_OUT=build/noc_quad/reports/macro_pads.txt \
+	  openroad -no_init -exit -threads 1 scripts/macro_pads.tcl
+
+macro-pads-faults:
+	@mkdir -p $(macro_pads_dir)
+	python3 tests/cases/macro_pads_cases.py $(macro_pads_dir)
+	$(call macro_pads_def,good) > $(macro_pads_dir)/good.log 2>&1 || { cat $(macro_pads_dir)/good.log; exit 1; }
+	@for c in shifted wrong_net none; do \
+	  if $(call macro_pads_def,$$c) > $(macro_pads_dir)/$$c.log 2>&1; then echo "macro pad check passed macro_pads_$$c.def"; exit 1; fi; \
+	  grep -q 'macro_pads: FAIL' $(macro_pads_dir)/$$c.log || { echo "macro pad check did not run on macro_pads_$$c.def"; cat $(macro_pads_dir)/$$c.log; exit 1; }; \
+	  echo "rejected macro_pads_$$c.def: $$(grep 'macro_pads: FAIL' $(macro_pads_dir)/$$c.log)"; \
+	done
 
 # M6 over the partitions as the top's global router sets it up (the level's
 # correction of its transition-layer rule), on a database without routes;
