@@ -40,7 +40,13 @@ vias are cells named after the level (``kenyaite_noc_VIA45_1_2_58_58``,
 their names (``VIA_VIA45`` and the others). A chip stream that reads the
 block's GDS into a layout that holds its own vias merges cells of one
 name, so the chip's generated vias need names of their own too. No
-hand-off has been built since that fix.
+hand-off has been built since that fix. The top streamed with it (at
+790f1c7) passes sign-off LVS; its DRC finds M4.W.3 at the partition's
+grid-via pads, 120 x 96 nm on M4, which lie inside the register files'
+96 nm M4 supply bars (*Top closure to global route*, 'Generated via names
+in the stream'). The partition's GDS holds no layout of its register
+files, so a chip DRC that reads the partition without the register files'
+layout or pins sees these pads alone.
 
 
 Pins

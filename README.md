@@ -84,9 +84,9 @@ just before that commit took them in.
 | Static IR drop, partition | <= 2.0% (from the top's via stacks down) | 1.98% in sign-off, passes (2.042% on VSS on the old grid at 23abad2) | `signoff run signoff/noc_quad.toml -j 6 --record`, same record | 44f4dad |
 | Static IR drop, top | <= 1.0% (M9 pins to the via stacks) | 28.2% on VDD and 26.8% on VSS as the sign-off command reads it, its solver joining each partition's supply pin at the middle of each M5 strap (a row with reason 'tool:' in signoff/pending); own estimate (`make top-ir`, standing in): 1.44% / 1.42% at the via stacks over the partitions and 11.19% / 10.67% at the landing macros, open | `signoff run signoff/kenyaite_noc.toml`; `make top-ir`, runs/top_ir.rst | 7d2a34e; 39a329a on 7d2a34e |
 | DRC, partition | no class beyond a stock block's | PASS on 36 of 169 windows (14,497 markers in 10 rules that stock blocks break too, not judged), signoff 1.6d, on the stream with the level's own via names | `signoff run signoff/noc_quad.toml -j 6 --record`, runs/top_closure.rst ('Generated via names in the stream') | d508c1f layout, bd3d030 stream |
-| DRC and LVS, top | clean | top of aa4a771: DRC fails M4.W.3, M4.S.1 and M4.AUX.3 and LVS finds one short at (2.580, 116.610) um, both from the stream, which drew the partition's 120 x 96 nm M4 pad of the via `VIA45_1_2_58_58` at each of the top's rail stacks (104 x 24 nm in the database); the stream now names each level's generated vias after the level and fails on a clash. On the top's floorplan streamed with the final partition GDS the flow's deck gives 74,844 M4.W.3 markers before the renaming and 2 after (the partition's own macro-bar via); sign-off DRC and LVS have not run on a top streamed with the fix | flow deck on cut GDS files, runs/top_closure.rst ('Generated via names in the stream') | aa4a771; bd3d030 |
+| DRC and LVS, top | clean | top rebuilt at 790f1c7 on the partition built again this way and streamed with each level's own via names: LVS PASS 7 of 7 (the short at (2.580, 116.610) um is gone); DRC FAIL on M4.W.3 alone, 480 markers on 274 of 1,368 windows, no M4.S.1 or M4.AUX.3: every marker is an edge of the partition's 120 x 96 nm grid-via pad on a register file's M4 supply bar, which the top's check does not draw for the register files inside the partition ('tool:' row `kenyaite_noc:drc`); `make macro-pads` stands in: 1,056 of 1,056 such pads lie inside a supply bar of their net. On the top of aa4a771 the stream drew the partition's pad of `VIA45_1_2_58_58` at each of the top's rail stacks (M4.W.3, M4.S.1, M4.AUX.3 and the LVS short) | `signoff run signoff/kenyaite_noc.toml --only drc -j 8` and `--only lvs -j 2`, `make macro-pads`, runs/top_closure.rst ('Generated via names in the stream') | 790f1c7 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (signoff 1.6d), on the partition built again from synthesis with equal figures and streamed with its own via names: 24 checks passed (LVS, DRC, IR, equivalence, bench, coverage, mutants, gatesim among them); open: routing (one short), slack, clocks (clock slew 93.4 ps at TT on 36 pins, port register skew 45.5 ps at SS), electrical (29 slew pins at SS) | `signoff run signoff/noc_quad.toml -j 6 --record`, runs/partition_closure.rst ('Rebuild on a new machine'), runs/top_closure.rst ('Generated via names in the stream') | 44f4dad, d508c1f; bd3d030 stream |
-| Top sign-off | SIGNOFF PASS | top of aa4a771, run in groups: slack FAIL (setup -2.4 ps at SS on the one credit endpoint, hold +3.1 ps), LVS FAIL (one short at the west edge, from the stream's merged via cell, fixed in the stream at bd3d030 and not run since), DRC fails three M4 rules from the same cause (not run since the fix), clocks FAIL (port register skew 57.6 ps at SS on 72 `hbm_` registers), electrical open (7 slew pins at SS), ir open ('tool:' row, tried again: 7.98% / 9.04%); placement (taps), crossings (13 of 13), sdc, constrained, exceptions, routing, equivalence, bench, coverage, mutants, gatesim and 13 more pass | `signoff run --only` groups, runs/top_closure.rst ('Both levels rebuilt on a new machine') | aa4a771 |
+| Top sign-off | SIGNOFF PASS | top of aa4a771, run in groups: slack FAIL (setup -2.4 ps at SS on the one credit endpoint, hold +3.1 ps), LVS FAIL (one short at the west edge) and DRC FAIL on three M4 rules, both from the stream's merged via cell, fixed in the stream at bd3d030; on the top rebuilt at 790f1c7 LVS passes and DRC fails M4.W.3 alone at the partition's register-file pads (open, 'tool:' row; no other group run there), clocks FAIL (port register skew 57.6 ps at SS on 72 `hbm_` registers), electrical open (7 slew pins at SS), ir open ('tool:' row, tried again: 7.98% / 9.04%); placement (taps), crossings (13 of 13), sdc, constrained, exceptions, routing, equivalence, bench, coverage, mutants, gatesim and 13 more pass | `signoff run --only` groups, runs/top_closure.rst ('Both levels rebuilt on a new machine', 'Generated via names in the stream') | aa4a771; 790f1c7 |
 
 ## Status
 
@@ -164,8 +164,13 @@ sign-off groups and own checks are in the table (runs/top_closure.rst,
 markers on three M4 rules came from the stream, which merged a via cell of
 the partition's GDS into the top's vias of the same name; the stream now
 gives each level's generated vias the level's name (runs/top_closure.rst,
-'Generated via names in the stream'), and the top has not been streamed or
-signed off with that fix. On the earlier top a credit
+'Generated via names in the stream'). The top rebuilt with that fix at
+790f1c7 passes LVS, and its DRC finds 480 M4.W.3 markers and none of the
+other two rules: the edges of the partition's grid-via pads on its register
+files' supply bars, which the top's check does not draw (a 'tool:' row;
+`make macro-pads` stands in). Its final stage reads setup -5.1 ps on the
+same credit endpoint and hold +2.6 ps; its other sign-off groups have not
+run. On the earlier top a credit
 (`u_quad0/peer2_req_in_credit` into `u_link_2_2`) missed setup by 18.0 ps
 at SS alone; on this one sign-off finds a single setup miss, the credit
 into `u_link_3_2` above. Top figures in the table and below that name no later commit are of the
@@ -201,8 +206,8 @@ this rebuild's shorts lie at the one pin edge with an M5 strap pair
 0.16 um outside it, runs/partition_closure.rst, 'The short's geometry'),
 its setup, its `l2_req` hold, clock slew and port register skew and slew
 pins; the top's 2.4 ps setup miss on one link credit, its port register
-skew (57.6 ps), its slew pins, its DRC and LVS on a stream with the
-renamed vias, its floorplan check, flat timing, clock report and own IR
+skew (57.6 ps), its slew pins, its DRC at the partition's register-file
+pads ('tool:' row), its floorplan check, flat timing, clock report and own IR
 estimate, which have not run on the top of aa4a771; the late change's
 budgets and its own sign-off configuration, which has not run; and the
 release run (`make signoff` from a clean checkout). On the machine of
@@ -213,11 +218,19 @@ route took 8,763 s and its ECO route 2,188 s.
 
 ### Where the sign-off command cannot serve the top
 
-One of the command's checks gives no usable verdict on the top, and it
-stands in signoff/pending with a reason that starts with 'tool:'. Its IR
+Two of the command's checks give no usable verdict on the top, and they
+stand in signoff/pending with reasons that start with 'tool:'. Its IR
 check joins each partition's supply pin to one node at the partition's
 middle, so a partition's current runs along its own straps, and `make
 top-ir` stands in with each partition's current drawn at its via stacks.
+Its DRC takes the top's own register files as their LEF pins but not the
+register files inside the partition's GDS, so the partition's grid-via
+pads on their M4 supply bars stand alone and break M4.W.3 (480 markers on
+the top of 790f1c7), where the partition's own DRC, which draws the bars,
+finds none; `make macro-pads` stands in: every such pad lies inside a
+supply bar of its net (1,056 of 1,056), and `make macro-pads-faults` (in
+`make ci`) sees it fail on a pad off its bar, a pad on the other net's bar
+and a layout with no pad.
 Its routing and LVS checks, killed out of memory on the first floorplan's
 route, both pass on the clean route of the revised top (about 5 GB for
 LVS), and their 'tool:' rows are removed (runs/top_closure.rst).
@@ -254,7 +267,7 @@ assertions must reject (`make bench-faults`), the bench at flit buffer
 depths 2 and 4 (`make bench-depths`), the four-state reset simulation with its planted
 fault, the check that the network reset reaches no register as data except a
 synchroniser's first stage, on the top's synthesised netlist and on a planted
-netlist (`make reset-crossing`), the stream's check that no GDS it reads holds a cell named as one of the level's own generated vias, against a planted clash and a DEF without vias (`make gds-vias-faults`), takes the partition through synthesis, floorplan and placement
+netlist (`make reset-crossing`), the stream's check that no GDS it reads holds a cell named as one of the level's own generated vias, against a planted clash and a DEF without vias (`make gds-vias-faults`), the check that every supply via pad over a register file lies inside the register file's supply bar of its net, against a pad off its bar, a pad on the other net's bar and a layout with no pad (`make macro-pads-faults`), takes the partition through synthesis, floorplan and placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), holds the placed partition to its
 floorplan and scan targets, shows that this check rejects four broken inputs
@@ -271,7 +284,7 @@ the sign-off command on each, and the project's own checks on the final
 databases), `make signoff-top-groups` (the sign-off command on the top in
 six groups of checks, each in its own folder: whole runs on the top were
 killed out of memory at 35 to 40 GB on a 47 GB machine, runs/signoff.rst),
-`make late-pins` (the late change's trial route on the routed top, R4), `make eco` (the late change on the routed base top: ports 8 to 11 on the east edge, `l2_` budgets at 400 ps, written under build/kenyaite_noc/eco without touching the base), `make eco-checks` and `make eco-faults` (the late change's instance counts and clock arrivals against the base, and their planted bad inputs), `make signoff-eco` (the late change's own sign-off configuration), `make clock-report` (the top's clock arrivals at each corner), `make flat-quad`, `make flat-top` and `make flat-faults`
+`make late-pins` (the late change's trial route on the routed top, R4), `make eco` (the late change on the routed base top: ports 8 to 11 on the east edge, `l2_` budgets at 400 ps, written under build/kenyaite_noc/eco without touching the base), `make eco-checks` and `make eco-faults` (the late change's instance counts and clock arrivals against the base, and their planted bad inputs), `make signoff-eco` (the late change's own sign-off configuration), `make clock-report` (the top's clock arrivals at each corner), `make macro-pads` (the partition's supply via pads over its register files, inside their supply bars), `make flat-quad`, `make flat-top` and `make flat-faults`
 (flat timing and clock insertion in sta), `make scan-shift`, `make
 scan-shift-top` and their `-faults` targets, `make maps` (congestion maps, which need `xvfb-run`), and `make
 model` (protocol models and the reference model, about seven minutes).
